@@ -1,0 +1,373 @@
+Peel-CFO specification
+======================
+
+Peel-CFO resolves carrier offsets for the band scanner of a 5G handset modem.
+The scanner's wideband FFT hands it up to 128 coarse peaks found in one capture
+of 2,048 samples at 122.88 Msps. For each peak we mix the capture down to the
+peak with a numerically controlled oscillator (NCO) and a rotation-mode CORDIC,
+decimate by 32 into 64 zoom samples, evaluate eight fine bins at one eighth of
+the coarse spacing, and interpolate the peak. The refined frequency is snapped
+to the nearest synchronization raster point (GSCN) of the band, and the
+residual is kept. A magnitude-weighted least-squares line through the
+residuals, against frequency, gives the common reference-clock error and a
+fixed offset. The clock error leaves the block as a retune word and corrects
+every NCO word for an optional second pass.
+
+The block is one flat ASAP7 level, ``peel_cfo``, clocked by ``core_clk`` at
+1,105.92 MHz (nine times the sample rate, period 904.2 ps) and by ``ring_clk``
+at 100 MHz for its register ring. Everything seen at the ports and registers
+is in the interface description (``doc/interface.rst``). This document fixes
+the arithmetic, the schedule, the floorplan and the clocking.
+
+The CORDIC iterations follow *VHDL - CORDIC Verfahren* (Reichenbach and
+Schmidt, slides "Iterationsformeln" and "Vektormodus" for the rotation and
+vectoring modes, and "Verallgemeinerte Iterationsformeln" for the linear mode)
+and *Diseño de un motor de rotación gráfico 3D basado en el algoritmo CORDIC*
+(section 2, "Introducción teórica", for the gain). The gain is left in every
+result and the model carries it.
+
+Number formats
+--------------
+
+All numbers are two's complement. A right shift ``>>>`` is arithmetic and takes
+the floor. CORDIC x and y are 18 bits, and CORDIC phase is 18 bits with 2^18
+units to a full turn. Sums are sized so that they never wrap, and every result
+is bit-exact to the reference model (``model/peel_cfo_model.py``).
+
+Frequencies are in NCO steps of fs/2^32 (0.0286 Hz). A baseband frequency is
+32 bits and wraps modulo 2^32. A carrier frequency is 40 bits unsigned, which
+reaches 31.4 GHz. The coarse spacing fs/2,048 is 2^21 steps and a fine bin is
+2^18 steps.
+
+.. list-table:: Constants
+   :header-rows: 1
+
+   * - Name
+     - Value
+   * - Samples per capture
+     - 2,048
+   * - Decimation
+     - 32, so 64 zoom samples per candidate
+   * - Fine bins
+     - 8, at offsets o = -5 to +2 eighths (side bit 0) or -2 to +5 (side bit 1)
+   * - CORDIC iterations
+     - 16 in every mode
+   * - Arctangent table A(i), i = 0 to 15
+     - 32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1
+   * - CORDIC gain K
+     - 1.64676 after 16 iterations
+   * - Table size
+     - 128 candidates
+
+A(i) is atan(2^-i) in phase units, rounded to the nearest integer.
+
+Rotation CORDIC
+---------------
+
+The mixer lanes and the fine-bin rotator use the same rotation CORDIC. It takes
+x, y and a phase z, all 18 bits, and rotates (x, y) counter-clockwise by z.
+
+Quadrant pre-rotation. Let q = ((z + 2^15) mod 2^18) >> 16 and
+z0 = z - q * 2^16, taken as an 18-bit signed number in [-2^15, 2^15). The
+vector is turned by q quarter turns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - x0
+     - y0
+   * - 0
+     - x
+     - y
+   * - 1
+     - -y
+     - x
+   * - 2
+     - -x
+     - -y
+   * - 3
+     - y
+     - -x
+
+Iterations i = 0 to 15. If z(i) >= 0:
+x(i+1) = x(i) - (y(i) >>> i), y(i+1) = y(i) + (x(i) >>> i),
+z(i+1) = z(i) - A(i). Otherwise:
+x(i+1) = x(i) + (y(i) >>> i), y(i+1) = y(i) - (x(i) >>> i),
+z(i+1) = z(i) + A(i). The result is (x(16), y(16)).
+
+Range. A mixer input has a magnitude of at most sqrt(2) * 2^15 = 46,341, and
+its output at most 1.6468 * 46,341 = 76,314. A rotator input (below) is at
+most 76,316. Growth is at most K, so every stage stays below
+1.6468 * 76,316 + 16 = 125,694 < 2^17. No stage overflows, and the negations in
+the pre-rotation cannot overflow either.
+
+Mixer lane
+----------
+
+The sample s of the capture (0 to 2,047) has in-phase part I(s) and quadrature
+part Q(s), 16 bits each. For a candidate with NCO word W (32 bits), the phase
+accumulator holds acc(s) = s * W mod 2^32. The CORDIC phase is the top 18 bits
+of the accumulator (floor), and the mixer rotates by its negative:
+
+  z(s) = (-(acc(s) >> 14)) mod 2^18
+
+The CORDIC takes x = I(s), y = Q(s) (sign-extended to 18 bits) and z(s). Its
+output is (u(s), v(s)).
+
+Lane k of ``LANES`` handles samples k * 2,048 / ``LANES`` onwards, so its NCO
+starts at acc = k * (2,048 / ``LANES``) * W, a shift and add of W. The phase is
+therefore continuous across lanes.
+
+Decimator. Zoom sample t (0 to 63) is the integrate-and-dump sum of the
+samples 32t to 32t + 31:
+
+  ZI(t) = sum of u(s), ZQ(t) = sum of v(s)
+
+each 23 bits (32 * 2^17 = 2^22 in magnitude, plus the sign). Lane k writes the
+zoom samples t = k * 64 / ``LANES`` onwards.
+
+Zoom buffer word. Bits 22:0 hold ZI(t), bits 54:32 hold ZQ(t), and the other
+bits are 0. Zoom sample t is at address t of the buffer selected by the
+candidate's parity.
+
+Fine-bin engine
+---------------
+
+Bins. For the candidate's side bit b, bin j (0 to 7) has the offset
+o(j) = j - 5 when b = 0 and o(j) = j - 2 when b = 1, in eighths of a coarse
+bin. Its phase step is o(j) * 512 units per zoom sample, exactly.
+
+Rotator. For each zoom sample t and bin j, the rotation CORDIC takes
+x = ZI(t) >>> 5, y = ZQ(t) >>> 5 and z = (-(o(j) * 512 * t)) mod 2^18, and
+gives (p(t, j), r(t, j)). A zoom sample is at most 32 * 76,316 in magnitude,
+so the shift of 5 keeps the gain-grown magnitude, 1.6468 * 76,316 = 125,678,
+inside 18 bits.
+
+Accumulators. BI(j) = sum over t of p(t, j) and BQ(j) = sum over t of r(t, j),
+24 bits each (64 * 2^17 = 2^23).
+
+Magnitudes. The vectoring CORDIC takes x = BI(j) >>> 7 and y = BQ(j) >>> 7.
+The accumulated magnitude is at most 64 * 125,678, so the shifted input is
+below 62,840 and the result below 1.6468 * 62,840 + 16 = 103,500. It fits 17
+bits unsigned.
+
+Vectoring CORDIC. If x < 0, (x, y) becomes (-x, -y). Then for i = 0 to 15: if
+y(i) < 0: x(i+1) = x(i) - (y(i) >>> i), y(i+1) = y(i) + (x(i) >>> i);
+otherwise x(i+1) = x(i) + (y(i) >>> i), y(i+1) = y(i) - (x(i) >>> i).
+M(j) = x(16), which is never negative. No phase is kept.
+
+Peak pick. p is the index among the six interior bins, 1 to 6, with the
+largest M(j), and the lowest such index on a tie. Let a = M(p-1), c = M(p),
+e = M(p+1), and D = 2c - a - e (19 bits signed).
+
+No peak. If D <= 0 (a flat or zero window, or an edge bin above the peak),
+the candidate has no peak: the fine offset is 0, the weight is 0, and the
+result carries the no-peak flag.
+
+Interpolation. Otherwise the linear CORDIC takes X = D >>> 1 and
+Y = (e - a) >>> 1, both 18 bits, and Z(0) = 0. For i = 0 to 15: if Y(i) >= 0:
+Y(i+1) = Y(i) - (X >>> i), Z(i+1) = Z(i) + 2^(15-i); otherwise
+Y(i+1) = Y(i) + (X >>> i), Z(i+1) = Z(i) - 2^(15-i). Z(16) is the
+three-point offset (e - a) / (2D) in units of 2^-16 of a fine bin, and it
+saturates near +-1 fine bin where the quotient lies beyond that.
+
+Fine offset and weight. phi = o(p) * 2^16 + Z(16) (21 bits signed, in units of
+4 NCO steps) and w = c (17 bits). The observed baseband frequency of the
+candidate is f = (W + 4 * phi) mod 2^32, taken as signed.
+
+Raster snap
+-----------
+
+The carrier frequency is F = (LO + f) mod 2^40, with f sign-extended and LO
+the capture's centre frequency from the configuration. The band's raster has
+ORIGIN (40 bits), STEP (30 bits) and RECIP = floor(2^48 / STEP) (32 bits),
+all from the configuration, and software sets them so that the raster index
+stays below 2^16.
+
+1. D = (F - ORIGIN) mod 2^40, unsigned.
+2. n0 = ((D * RECIP + 2^47) >> 48) mod 2^16.
+3. r0 = D - n0 * STEP, as a 48-bit signed number.
+4. If 2 * r0 >= STEP: n = n0 + 1 and r = r0 - STEP. If 2 * r0 < -STEP:
+   n = n0 - 1 and r = r0 + STEP. Otherwise n = n0 and r = r0.
+5. n is kept modulo 2^16 and r as 30 bits signed.
+
+The residual therefore lies in [-STEP/2, STEP/2), and a carrier exactly half
+way between two raster points goes to the upper one.
+
+Regression
+----------
+
+Each candidate adds its weight w, its frequency x = f >>> 10 (22 bits signed,
+units of 1,024 steps) and its residual y = r (30 bits signed) to five sums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum
+     - Term
+     - Width
+   * - S0
+     - w
+     - 24
+   * - S1
+     - w * x
+     - 46
+   * - S2
+     - w * x * x
+     - 68
+   * - T0
+     - w * y
+     - 54
+   * - T1
+     - w * x * y
+     - 76
+
+At the end of a pass the solve computes, exactly:
+
+  det = S0 * S2 - S1 * S1, an = S0 * T1 - S1 * T0, bn = S2 * T0 - S1 * T1
+
+The three cases, with floor division throughout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Slope word A
+     - Offset B
+     - Flags
+   * - S0 = 0 (no weight)
+     - 0
+     - 0
+     - no fit
+   * - det < S0 * S0 (one frequency, or a spread under 1,024 steps)
+     - 0
+     - floor(T0 / S0)
+     - offset only
+   * - otherwise
+     - floor(an * 2^30 / det)
+     - floor(bn / det)
+     -
+
+A saturates to 30 bits signed and B to 32 bits signed. A is the slope of the
+residual against baseband frequency in units of 2^-40, which is the negative
+of the reference clock's fractional error. B is the fitted residual at the
+capture's centre frequency LO, in NCO steps.
+
+Second pass
+-----------
+
+A run with two passes set, and a first solve that found a fit, runs every
+candidate again with a corrected NCO word. For candidate i with first-pass
+frequency f1, residual r1 and x1 = f1 >>> 10:
+
+  c = floor(A * x1 / 2^30) + B
+  W2 = (f1 - r1 + c) mod 2^32
+
+f1 - r1 is the raster point's baseband frequency, so W2 is the frequency that
+the first fit predicts for the carrier. The second pass computes f from W2, so
+its residuals, and the retune word that its solve gives, are totals against
+the uncorrected reference clock and not the remainder after the first
+correction. A first pass with no fit skips the second pass.
+
+In the first pass the NCO word is the coarse bin's centre, W1 = k * 2^21, with
+k the signed 11-bit bin of the peak word.
+
+Schedule
+--------
+
+The mixer pipeline has a fixed depth from the bank address to the decimator
+input. Cycle 0 is the edge that loads the bank address register beside the
+bank. The bank samples that address at edge 1. The half select sits between
+the bank output and the read register, which loads at edge 2. The transport
+register at the lane's west end also performs the quadrant pre-rotation
+(edge 3), the sixteen iterations load at edges 4 to 19, and the decimator
+input register loads at edge 20. The depth is 20 cycles against the limit of
+21, and the sequencer's schedule is built on it, so a stage added for timing
+must replace another.
+
+A candidate slot is 2,048 / ``LANES`` read cycles plus 32: 544 cycles at four
+lanes and 1,056 at two. Slot s reads candidate s from the banks while the
+fine-bin engine rotates candidate s - 1 from the other zoom buffer. The
+engine's 512 rotations fit in the slot, and the tail of a candidate
+(magnitudes, peak pick, interpolation, snap, regression sums and the table
+write) overlaps the next candidate's rotations. A pass of N candidates takes
+N + 1 slots plus the tail. The schedule never stalls inside a pass.
+
+Throughput is measured as ``candidate_cycles``: the pass's cycles, from its
+first bank read to the table write of its last candidate, divided by its
+candidate count, so the fill is included. The core counts those cycles for the
+first pass of every run and returns them in the status (register
+``PASS_CYCLES``).
+
+Run sequence
+------------
+
+1. Configure the ring registers.
+2. Issue CAPTURE. The next 512 beats on ``s_axis_`` are stored.
+3. Load up to 128 coarse peaks on ``peak_``.
+4. Issue START. Pass 1 runs every candidate, then the solve.
+5. If two passes are set and the first solve found a fit, pass 2 runs every
+   candidate with its corrected word, then the solve again.
+6. The retune word goes out once on ``retune_``, then the table streams out on
+   ``cand_``, one result per candidate in the order of the peaks.
+7. The run ends when the last result is accepted. The table is then empty and
+   ``peak_ready`` rises again.
+
+Backpressure on ``cand_ready`` and ``retune_ready`` stalls only this output
+stage, never a pass.
+
+Resets
+------
+
+Each reset pin is asynchronous at the boundary and passes a two-flop
+synchronizer in its own domain. Every flop that needs a reset takes it
+synchronously. The datapath pipelines have no reset, only their valid bits.
+Each domain's synchronized reset also crosses into the other domain through a
+synchronizer, so that the far side abandons its half of a handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - A capture, a run and the output stream stop. The table is emptied and
+       the status flags clear. ``s_axis_tready``, ``peak_ready``,
+       ``cand_valid`` and ``retune_valid`` are low while it is asserted and
+       for the synchronizer's cycles after. The ring keeps its registers. A
+       command in transfer is abandoned and lost, and ``STATUS.core_reset``
+       reads 1 until the core is back.
+   * - ``ring_rst_n`` alone
+     - The ring registers take their reset values and ``ring_out_valid`` is
+       low. Words that arrive meanwhile are dropped. A capture or run in the
+       core goes on with the configuration it took at its command. Status
+       transfers pause and resume after the reset.
+   * - Both
+     - Both of the above.
+
+The minimum length of either reset is 48 ns: four ``ring_clk`` periods for
+the ring synchronizers and the far side's abandon, and eight ``core_clk``
+periods for the core synchronizers and the pipelines that the reset clears
+(4 * 10 + 8 * 0.9042 = 47.2 ns). A shorter reset may leave a handshake half
+done.
+
+Clock gates
+-----------
+
+Clock gates are ICG cells behind a wrapper (``peel_clock_gate``), one for each
+mixer lane, the rotator, each CORDIC of the back end, the regression and the
+table. Each is enabled while its unit has work or while its domain's reset is
+asserted, so that every gated flop sees the synchronous reset. Their test
+enable is ``scan_en``.
+
+Test
+----
+
+Full scan. The flow replaces the flops with scan flops and stitches the chains
+by placement, since the stock scan insertion does not work on ASAP7. Chain 0
+holds the ``ring_clk`` flops and chains 1 to 7 the ``core_clk`` flops,
+balanced among themselves. No chain mixes clocks, and no chain ends on a
+synchronizer's first stage. In the functional mode ``scan_en`` and
+``test_mode`` are 0. In shift mode ``test_mode`` is 1 and ``scan_en`` is a
+timed input, so that its transitions are timed at both corners.
