@@ -161,16 +161,18 @@ Peak pick. p is the index among the six interior bins, 1 to 6, with the
 largest M(j), and the lowest such index on a tie. Let a = M(p-1), c = M(p),
 e = M(p+1), and D = 2c - a - e (19 bits signed).
 
-No peak. If D <= 0 (a flat or zero window, or an edge bin above the peak),
-the candidate has no peak: the fine offset is 0, the weight is 0, and the
+No peak. If D <= 0 (a flat or zero window, or an edge bin so far above the
+peak that a + e >= 2c), the candidate has no peak: the fine offset is 0, the weight is 0, and the
 result carries the no-peak flag.
 
 Interpolation. Otherwise the linear CORDIC takes X = D >>> 1 and
 Y = (e - a) >>> 1, both 18 bits, and Z(0) = 0. For i = 0 to 15: if Y(i) >= 0:
 Y(i+1) = Y(i) - (X >>> i), Z(i+1) = Z(i) + 2^(15-i); otherwise
 Y(i+1) = Y(i) + (X >>> i), Z(i+1) = Z(i) - 2^(15-i). Z(16) is the
-three-point offset (e - a) / (2D) in units of 2^-16 of a fine bin, and it
-saturates near +-1 fine bin where the quotient lies beyond that.
+three-point offset (e - a) / (2D) in units of 2^-16 of a fine bin, to within
+1 + 2^19 / X units, and it saturates near +-1 fine bin where the quotient lies
+beyond that. An edge bin above the interior peak with D > 0 therefore gives a
+saturated offset, not the no-peak flag.
 
 Fine offset and weight. phi = o(p) * 2^16 + Z(16) (21 bits signed, in units of
 4 NCO steps) and w = c (17 bits). The observed baseband frequency of the
@@ -257,8 +259,9 @@ capture's centre frequency LO, in NCO steps.
 Second pass
 -----------
 
-A run with two passes set, and a first solve that found a fit, runs every
-candidate again with a corrected NCO word. For candidate i with first-pass
+A run with two passes set, and a first solve without the no-fit flag (an
+offset-only fit included), runs every candidate again with a corrected NCO
+word. The second pass uses each peak word's own side bit. For candidate i with first-pass
 frequency f1, residual r1 and x1 = f1 >>> 10:
 
   c = floor(A * x1 / 2^30) + B
@@ -272,6 +275,11 @@ correction. A first pass with no fit skips the second pass.
 
 In the first pass the NCO word is the coarse bin's centre, W1 = k * 2^21, with
 k the signed 11-bit bin of the peak word.
+
+A candidate without a peak is still snapped at f = W and reports that n and r.
+It adds nothing to the sums, since its weight is 0, and in a second pass its
+word is corrected like any other. A run with no peaks has one pass, over no
+entries, whose solve gives no fit.
 
 Schedule
 --------

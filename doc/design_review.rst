@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below is a case that fails on the plan
+as first written, with its severity, the fix now in the specification, and the
+test or run that covers it. A second reading of the plan added S1 to S3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - The listed mixer stages add up to 22 registers from the bank address to
+       the decimator input, against a limit of 21 and a schedule built on 20.
+     - serious
+     - Cycle 0 is the edge that loads the bank address. The half select sits
+       before the read register, and the transport register also does the
+       quadrant pre-rotation: 20 cycles, one spare.
+     - latency check; bench run ``workload`` (bit-exact results depend on the
+       schedule)
+   * - R2
+     - The fine-bin engine runs one slot behind the lanes, so a pass is 129
+       slots plus the tail: 581 cycles per candidate at a 576-cycle slot.
+     - serious
+     - A 32-cycle slot gap (544 cycles at four lanes) and ``candidate_cycles``
+       counted as the pass's cycles over its candidates, fill included.
+     - ``FIGURE candidate_cycles`` of run ``workload`` against the goal of 576
+   * - R3
+     - Eight bins at -4 to +3 eighths miss the outer neighbour of an edge peak
+       for a quarter of all tones, and equal magnitudes make the
+       interpolation's denominator zero.
+     - serious
+     - A side bit moves the window to -5..+2 or -2..+5 eighths, the peak is
+       picked among the six interior bins, and a denominator that is not
+       positive gives no peak.
+     - runs ``tones`` (plus and minus 0.45 of a bin) and ``zero``
+   * - R4
+     - With one candidate, one frequency or no weight the solve divides 0 by 0,
+       and the result corrects every second-pass NCO word.
+     - serious
+     - No weight gives no fit and skips pass 2. A determinant below S0 * S0
+       fits the offset alone.
+     - runs ``peaks`` (0, 1 and 2 peaks) and ``zero``
+   * - R5
+     - A unit whose clock gate is off at the reset edge keeps stale valid bits
+       and counters.
+     - serious
+     - Every clock gate is enabled while its domain's reset is asserted.
+     - runs ``reset_regression`` and ``reset_both`` (random start); gate-level
+       simulation from random states
+   * - R6
+     - ``scan_en`` held by case analysis in both modes leaves its transitions
+       untimed, and sign-off fails an enable that is constant in every mode.
+     - serious
+     - In ``shift`` only ``test_mode`` is set by case analysis, and
+       ``scan_en`` is a timed input.
+     - sign-off timing in mode ``shift``
+   * - R7
+     - A core reset while the ring captures status clears the held data inside
+       the capture window, and a short reset can leave a stale acknowledge
+       that completes the next request early.
+     - serious
+     - Four-phase handshake, held data without reset loaded only while request
+       and acknowledge are low, each reset carried to the far side, and a
+       minimum reset of 48 ns.
+     - runs ``reset_core``, ``reset_ring`` and ``reset_both``; sign-off
+       crossings
+   * - R8
+     - A trunk that runs east from the northwest pin and drops spines on its
+       way gives about 165 ps of skew against 80.
+     - serious
+     - An unbranched trunk to the centre of the sinks, then a balanced H-tree
+       with matched short branches and one head cell on every leaf.
+     - insertion and skew check after clock tree synthesis; sign-off clocks
+   * - R9
+     - Two lanes give about 1,056 cycles per candidate against the locked 576,
+       and the lane row no longer fits the smaller outline.
+     - serious
+     - With two lanes the goal takes the sheet's own figure for two lanes,
+       1,088, and the floorplan is drawn again and reviewed before RTL freeze.
+     - trial synthesis record in ``runs/``
+   * - R10
+     - A 129th peak before the start wraps the table pointer onto entry 0.
+     - minor
+     - ``peak_ready`` handling at the 128-entry limit (now as in S2).
+     - run ``peaks130``
+   * - R11
+     - Over the bank columns only M6 runs east-west, and the bands overfill
+       the estimated core.
+     - minor
+     - M6 tracks over the banks kept free of straps, ``s_axis_`` pins on M6
+       with their registers in the channel, band sizes derived from the
+       outline and a fit check.
+     - global-route congestion at placement; floorplan check
+   * - R12
+     - The locked cell ceiling of 100,000 admits 150,000 logic cells.
+     - minor
+     - None. Synthesis settings alone move the count by half, and trial
+       synthesis measures placed instances against the 50,000 estimate.
+     - trial synthesis record in ``runs/``
+   * - S1
+     - After two passes the retune word may carry only the error left after
+       the first correction, so the reference clock stays off by the whole
+       first estimate.
+     - serious
+     - Second-pass residuals are taken against the uncorrected clock, so the
+       second solve gives the total error and offset.
+     - run ``workload`` (two passes; the model's fit of a known clock error)
+   * - S2
+     - Surplus peaks held at the port after the table fills enter the next
+       run's table as its first candidates.
+     - serious
+     - Outside a run ``peak_ready`` stays high, and surplus peaks are accepted,
+       discarded and flagged as overflow.
+     - run ``peaks130``
+   * - S3
+     - A beat held at the stream port while ``s_axis_tready`` is low becomes
+       the first beat of the next capture, after a gap.
+     - serious
+     - ``s_axis_tready`` is high outside a capture (except in reset), those
+       beats are discarded, and a capture stores the beats accepted after its
+       command.
+     - run ``stream_held``
