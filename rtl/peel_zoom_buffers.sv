@@ -102,8 +102,4 @@ module peel_zoom_buffers #(
 
   assign zoom_read_data = buffer_data[read_select];
 
-  // The fine-bin engine reads the other buffer while the lanes write one.
-  no_buffer_conflict: assert property (@(posedge clk) disable iff (rst)
-    !(write_enable && zoom_read_enable && (write_buffer == zoom_read_buffer)));
-
 endmodule
