@@ -31,6 +31,10 @@
   "bench": {
     "top": "peel_cfo_tb",
     "files": [
+      "tb/peel_tb_ring_master.sv",
+      "tb/peel_tb_stream_source.sv",
+      "tb/peel_tb_peak_source.sv",
+      "tb/peel_tb_result_sink.sv",
       "tb/peel_cfo_tb.sv"
     ],
     "inc": [],
@@ -39,8 +43,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=tones +seed=2",
+      "+test=zero_capture +seed=3",
+      "+test=few_peaks +seed=4",
+      "+test=overflow +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=ring_reset +seed=8",
+      "+test=both_resets +seed=9 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=ring_traffic +seed=10",
+      "+test=idle_regression +seed=11",
+      "+test=stream +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/peel_cfo_model.py",

@@ -208,8 +208,8 @@ Coarse peaks
 While no run is in progress (and the core is out of reset), ``peak_ready`` is
 high and every peak is accepted. The first 128 peaks after a CLEAR, a core reset or
 the end of a run enter the table in order. Later peaks are accepted and
-discarded, and set ``STATUS.overflow``, which stays set until a CLEAR or a
-core reset. So a scanner that offers more than 128
+discarded, and set ``STATUS.overflow``, which stays set until the table is
+emptied again (a CLEAR, a core reset or the end of the run). So a scanner that offers more than 128
 peaks never blocks, and no surplus peak enters the next run's table. During a
 run ``peak_ready`` is low.
 
@@ -384,7 +384,7 @@ Unused bits of a register read 0 and ignore writes.
      - a full capture is stored
    * - 3
      - overflow
-     - a peak beyond the 128th was discarded since the last CLEAR or core reset
+     - a peak beyond the 128th was discarded since the table was last emptied
    * - 4
      - no_fit
      - the last solve had no weight
