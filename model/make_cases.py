@@ -20,25 +20,30 @@ CLOCK_PPM = 7.0
 FIXED_OFFSET_HZ = 2500.0
 BIN_STEPS = 1 << 21
 
+# FR2 band, where the 17.28 MHz raster step sets bit 29 of STEP
+FR2_ORIGIN = 50521 << 24                # 24,250.08 MHz
+FR2_STEP = 9 << 26                      # 17.28 MHz
+FR2_LO = 175000 * (1 << 24) // 3        # 28,000 MHz
+
 
 def steps(hz):
     return hz / HZ_PER_STEP
 
 
-def config(two_pass, origin=ORIGIN, lo=LO):
-    return dict(two_pass=two_pass, lo=lo, origin=origin, step=STEP, recip=RECIP)
+def config(two_pass, origin=ORIGIN, lo=LO, step=STEP):
+    return dict(two_pass=two_pass, lo=lo, origin=origin, step=step, recip=(1 << 48) // step)
 
 
 # SIGNAL
-def observed(raster_index, offset_hz=0.0, ppm=CLOCK_PPM):
+def observed(raster_index, offset_hz=0.0, ppm=CLOCK_PPM, origin=ORIGIN, step=STEP, lo=LO):
     """Baseband frequency, in steps of the receiver's own clock, of a carrier at a raster point.
 
     The LO and the sample clock share the reference, so a carrier at Fc + offset shows at
     (Fc + offset - LO * (1 + e)) / (1 + e) steps.
     """
     error = ppm * 1e-6
-    carrier = ORIGIN + raster_index * STEP + steps(FIXED_OFFSET_HZ + offset_hz)
-    return (carrier - LO * (1 + error)) / (1 + error)
+    carrier = origin + raster_index * step + steps(FIXED_OFFSET_HZ + offset_hz)
+    return (carrier - lo * (1 + error)) / (1 + error)
 
 
 def synthesize(tones, noise, seed):
@@ -101,9 +106,9 @@ def peak_at(samples, k):
     return peak_word(spectrum[k % 2048], k, spectrum[(k + 1) % 2048] > spectrum[(k - 1) % 2048])
 
 
-def raster_near_lo(half_span_hz):
-    first = math.ceil((LO - steps(half_span_hz) - ORIGIN) / STEP)
-    last = math.floor((LO + steps(half_span_hz) - ORIGIN) / STEP)
+def raster_near_lo(half_span_hz, origin=ORIGIN, step=STEP, lo=LO):
+    first = math.ceil((lo - steps(half_span_hz) - origin) / step)
+    last = math.floor((lo + steps(half_span_hz) - origin) / step)
     return list(range(first, last + 1))
 
 
@@ -190,6 +195,19 @@ def case_edge():
     return samples, peaks, config(False)
 
 
+def case_fr2():
+    # Carriers on the FR2 raster and two spurs off it. The residual of the spur below a
+    # raster point is about -6 MHz. The other lies 1.8e-4 of a step above a half step, inside
+    # the reciprocal's error, so n0 is one low and the correction raises it.
+    band = dict(origin=FR2_ORIGIN, step=FR2_STEP, lo=FR2_LO)
+    rng = random.Random(43)
+    tones = random_tones(rng, [observed(n, **band) for n in raster_near_lo(58e6, **band)], 300.0, 1500.0)
+    tones.append((FR2_ORIGIN + (218.5 + 1.8e-4) * FR2_STEP - FR2_LO, 1800.0, 0.8))
+    tones.append((FR2_ORIGIN + (215 - 0.35) * FR2_STEP - FR2_LO, 1000.0, 3.6))
+    samples = synthesize(tones, 4.0, 43)
+    return samples, scan(samples, len(tones)), config(False, **band)
+
+
 CASES = {
     "workload": case_workload,
     "tones": case_tones,
@@ -201,6 +219,7 @@ CASES = {
     "pass2": case_pass2,
     "saturate": case_saturate,
     "edge": case_edge,
+    "fr2": case_fr2,
 }
 
 

@@ -8,10 +8,10 @@ module peel_cordic_rotate (
   output logic [17:0] out_y
 );
 
-  // atan(2^-i) in phase units
-  localparam logic [17:0] ANGLE [16] = '{
-    18'd32768, 18'd19344, 18'd10221, 18'd5188, 18'd2604, 18'd1303, 18'd652, 18'd326,
-    18'd163, 18'd81, 18'd41, 18'd20, 18'd10, 18'd5, 18'd3, 18'd1
+  // atan(2^-i) in phase units, entry i at bits 18i+17:18i
+  localparam logic [287:0] ANGLE = {
+    18'd1, 18'd3, 18'd5, 18'd10, 18'd20, 18'd41, 18'd81, 18'd163,
+    18'd326, 18'd652, 18'd1303, 18'd2604, 18'd5188, 18'd10221, 18'd19344, 18'd32768
   };
 
   logic [1:0]  quadrant;
@@ -55,7 +55,7 @@ module peel_cordic_rotate (
   for (genvar i = 0; i < 16; i++) begin : iteration
     peel_cordic_stage #(
       .SHIFT (i),
-      .ANGLE (ANGLE[i])
+      .ANGLE (ANGLE[18*i +: 18])
     ) u_stage (
       .clk   (clk),
       .in_x  (x[i]),

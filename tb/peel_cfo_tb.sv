@@ -1085,7 +1085,7 @@ module peel_cfo_tb;
       recover("power-up");
       case (test_name)
         "workload": test_workload();
-        "tones": test_cases("tones,edge");
+        "tones": test_cases("tones,edge,fr2");
         "zero_capture": test_cases("zero");
         "few_peaks": test_cases("peaks0,peaks1,peaks2");
         "overflow": test_overflow();
