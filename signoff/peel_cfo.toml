@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/7_finish.odb"
+gds = "build/flow/7_finish.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -21,3 +21,9 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops at the floorplan and are stitched after global placement; scan_out is tied low in the RTL and rewired to the chain ends"

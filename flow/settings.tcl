@@ -1,0 +1,75 @@
+# FLOORPLAN
+set utilization 0.52          ;# standard cells and macros over the core
+set aspect_ratio 1.6          ;# core width over height
+set core_margin 2.16          ;# die edge to core edge, 8 rows
+set site_name asap7sc7p5t
+set halo 2.0
+set bank_channel 12.0         ;# between the two capture bank columns
+set east_band 0.234           ;# back end, share of the core width
+
+# Macros by master and instance patterns: group master patterns count. One
+# pattern takes the matches in name order; a list gives the order itself.
+set macro_groups {
+  bank   fakeram_256x64   {*}                    4
+  zoom   fakeram7_128x64  {*zoom*}               2
+  table  fakeram7_128x64  {*u_low* *u_high*}     2
+}
+
+# PINS
+# Each group: ports, edge, layer, span along the edge as fractions of the
+# core side (from the south or west end).
+set pin_groups {
+  clock   {core_clk}                                    north M7 {0.010 0.020}
+  reset   {core_rst_n}                                  north M5 {0.040 0.050}
+  ring    {ring_clk ring_rst_n ring_in_* ring_out_*}    north M5 {0.350 0.650}
+  stream  {s_axis_*}                                    west  M6 {0.050 0.450}
+  peaks   {peak_*}                                      west  M4 {0.780 0.960}
+  results {cand_*}                                      east  M4 {0.200 0.760}
+  retune  {retune_*}                                    east  M4 {0.800 0.960}
+  scan    {scan_en test_mode scan_in* scan_out*}        south M5 {0.300 0.560}
+}
+set signal_layers {M1 M7}
+
+# POWER GRID
+set followpin_width 0.018
+set m5_strap {0.12 5.4 0.300}      ;# width pitch offset
+set m6_strap {0.288 5.4 0.513}
+set m7_strap {0.544 21.6 5.0}
+set m8_strap {1.6 21.6 5.0}
+set m9_strap {1.6 21.6 5.0}
+set tap_distance 25               ;# the kit's 30 um rule with margin
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# SCAN
+set scan_chains 8                 ;# chain 0 on ring_clk, 1 to 7 on core_clk
+set async_ports {core_rst_n ring_rst_n}
+set scan_flops {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+
+# PLACEMENT
+set place_density 0.60
+
+# CLOCK TREE
+# core_clk: a trunk from the pin to the middle of the core, then an H-tree
+# to one tap in each of the tap grid's cells. Every tap drives the clock
+# gates of its cell and one head buffer for its ungated flops; the tree
+# builder makes the leaf trees below them.
+set cts_tap_grid {4 2}                       ;# columns rows
+set cts_trunk_buffer BUFx12f_ASAP7_75t_SL
+set cts_trunk_step 80.0                      ;# um between trunk buffers
+set cts_tap_buffer BUFx16f_ASAP7_75t_SL
+set cts_head_buffer BUFx12f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_cluster_size 40
+set cts_cluster_diameter 50
+set cts_delay_cell BUFx2_ASAP7_75t_L
+set cts_delay_step 24.0                      ;# ps, about one delay cell at SS
+set cts_balance_passes 2
+set hold_margin 10                           ;# ps
+
+# ROUTING
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

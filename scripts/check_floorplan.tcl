@@ -1,0 +1,357 @@
+# INPUTS
+# The databases of BUILD, or those that FLOORPLAN_DB and PLACED_DB name.
+source flow/settings.tcl
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
+set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build/2_floorplan.odb"}]
+set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/4_place.odb"}]
+set failures 0
+
+proc verdict {name ok detail} {
+  global failures
+  puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  if {!$ok} { incr failures }
+}
+
+proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+
+proc box_text {box} {
+  return [format "(%.3f %.3f %.3f %.3f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# UTILIZATION
+# Counted on the floorplan database, as the outline was sized: standard
+# cells after the scan swap and macros, over the core.
+read_db $placed_db
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set floorplan [odb::dbDatabase_create]
+odb::read_db $floorplan $floorplan_db
+set cells 0.0
+set macros 0.0
+foreach inst [[[$floorplan getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  if {[string match TAPCELL* [$master getName]]} continue
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} { set macros [expr {$macros + $area}] } else { set cells [expr {$cells + $area}] }
+}
+set floorplan_core [[[$floorplan getChip] getBlock] getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used [expr {($cells + $macros) / $core_area}]
+verdict utilization [expr {abs($used - $utilization) <= 0.01}] \
+  [format "%.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2), target %.0f%% +-1" \
+    [expr {100 * $used}] $cells $macros $core_area [expr {100 * $utilization}]]
+
+# OUTLINE
+set aspect [expr {double([$core dx]) / [$core dy]}]
+verdict aspect [expr {abs($aspect - $aspect_ratio) <= 0.02}] \
+  [format "core %.3f x %.3f um, %.3f, target %.2f +-0.02" [um [$core dx]] [um [$core dy]] $aspect $aspect_ratio]
+verdict outline [expr {[$core xMin] == [$floorplan_core xMin] && [$core yMin] == [$floorplan_core yMin] && \
+  [$core xMax] == [$floorplan_core xMax] && [$core yMax] == [$floorplan_core yMax]}] \
+  "placed core [box_text $core] against the floorplan's"
+
+# MACROS
+# Each group: count, inside the core, on the manufacturing grid, fixed, no
+# overlap, no 90 degree turn, and the orientation and edge of the plan.
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set expected {
+  bank  {MY R0 MY R0}
+  zoom  {R0 MY}
+  table {R0 MY}
+}
+set all_macros {}
+foreach {group master patterns count} $macro_groups {
+  set names {}
+  foreach pattern $patterns {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} { lappend found $inst }
+    }
+    lappend names {*}[lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+  }
+  verdict "macros $group" [expr {[llength $names] == $count}] "[llength $names] $master, $count expected"
+  set orients [dict get $expected $group]
+  set index 0
+  foreach inst $names {
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    lappend all_macros $inst
+    set problems {}
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend problems "outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend problems "off the manufacturing grid" }
+    if {![$inst isFixed]} { lappend problems "not fixed" }
+    if {$orient ni {R0 MX MY R180}} { lappend problems "turned $orient" }
+    if {$orient ne [lindex $orients $index]} { lappend problems "$orient, [lindex $orients $index] planned" }
+    switch $group {
+      bank {
+        if {$index % 2 == 0 && [$box xMin] != [$core xMin]} { lappend problems "not on the west edge" }
+        if {$index >= 2 && [$box yMin] != [$core yMin]} { lappend problems "not on the south edge" }
+      }
+      zoom {
+        if {[$box yMin] != [$core yMin]} { lappend problems "not on the south edge" }
+      }
+      table {
+        if {[$core yMax] - [$box yMax] >= [ord::microns_to_dbu 0.048]} { lappend problems "not on the north edge" }
+      }
+    }
+    verdict "macro $group $index" [expr {![llength $problems]}] \
+      "[$inst getName] $orient [box_text $box] [join $problems {, }]"
+    incr index
+  }
+}
+set overlaps {}
+foreach first $all_macros {
+  foreach second $all_macros {
+    if {[$first getId] >= [$second getId]} continue
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      lappend overlaps "[$first getName] and [$second getName]"
+    }
+  }
+}
+verdict "macro overlap" [expr {![llength $overlaps]}] [expr {[llength $overlaps] ? [join $overlaps {; }] : "none among [llength $all_macros] macros"}]
+
+# HALOS
+set halo_dbu [ord::microns_to_dbu $halo]
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach macro $all_macros {
+    set keep [$macro getBBox]
+    if {[$box xMin] < [$keep xMax] + $halo_dbu && [$keep xMin] - $halo_dbu < [$box xMax] && \
+        [$box yMin] < [$keep yMax] + $halo_dbu && [$keep yMin] - $halo_dbu < [$box yMax]} {
+      lappend intruders "[$inst getName] in the halo of [$macro getName]"
+    }
+  }
+}
+verdict halos [expr {![llength $intruders]}] \
+  [expr {[llength $intruders] ? "[llength $intruders] cells, first [lindex $intruders 0]" : "no cell within $halo um of a macro"}]
+
+# PINS
+set die [$block getDieArea]
+foreach {group ports edge layer span} $pin_groups {
+  set wrong {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $ports { if {[string match $pattern [$bterm getName]]} { set matched 1 } }
+    if {!$matched} continue
+    incr count
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+      lappend wrong "[$bterm getName] unplaced"
+      continue
+    }
+    foreach box [[lindex $pins 0] getBoxes] {
+      set pin_layer [[$box getTechLayer] getName]
+      switch $edge {
+        north { set on_edge [expr {[$box yMax] == [$die yMax]}]; set along [expr {double(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / [$core dx]}] }
+        south { set on_edge [expr {[$box yMin] == [$die yMin]}]; set along [expr {double(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / [$core dx]}] }
+        west  { set on_edge [expr {[$box xMin] == [$die xMin]}]; set along [expr {double(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / [$core dy]}] }
+        east  { set on_edge [expr {[$box xMax] == [$die xMax]}]; set along [expr {double(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / [$core dy]}] }
+      }
+      if {$pin_layer ne $layer || !$on_edge || $along < [lindex $span 0] - 0.005 || $along > [lindex $span 1] + 0.005} {
+        lappend wrong "[$bterm getName] on $pin_layer at [box_text $box]"
+      }
+    }
+  }
+  verdict "pins $group" [expr {$count > 0 && ![llength $wrong]}] \
+    [expr {[llength $wrong] ? "[llength $wrong] misplaced, first [lindex $wrong 0]" : "$count pins on the $edge edge, $layer, span $span"}]
+}
+
+# ROUTING LAYERS
+# No signal pin or wire above the top signal layer; the supplies alone reach
+# M8 and M9.
+set top_signal [[[ord::get_db_tech] findLayer [lindex $signal_layers 1]] getRoutingLevel]
+set high {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_signal} { lappend high "pin [$bterm getName]" }
+    }
+  }
+}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { incr routed }
+}
+if {$routed} { lappend high "$routed routed signal nets, whose layers this check does not read yet" }
+if {$top_signal > [[[ord::get_db_tech] findLayer M7] getRoutingLevel]} { lappend high "the flow's top signal layer [lindex $signal_layers 1]" }
+verdict "signal layers" [expr {![llength $high]}] \
+  [expr {[llength $high] ? "[llength $high] above [lindex $signal_layers 1], first [lindex $high 0]" : "signal pins and wires on [join $signal_layers { to }]"}]
+
+# SUPPLIES
+set open {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} { lappend open "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+}
+verdict "supply pins" [expr {![llength $open]}] \
+  [expr {[llength $open] ? "[llength $open] unconnected, first [lindex $open 0]" : "every supply pin on VDD or VSS"}]
+
+# SCAN CHAINS
+# Each chain is walked from scan_in to scan_out through SI and QN, across
+# any buffers that repair put on the way.
+proc net_source {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return [list none ""] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list inst $inst]
+    }
+  }
+}
+
+proc next_in_chain {net} {
+  set found {}
+  set port ""
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { set port [$bterm getName] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+      }
+    }
+  }
+  return [list $found $port]
+}
+
+set clock_of [dict create]
+set scan_count 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  incr scan_count
+  dict set clock_of $inst [lindex [net_source [[$inst findITerm CLK] getNet]] 1]
+}
+
+proc first_stage {inst} {
+  global clock_of async_ports
+  lassign [net_source [[$inst findITerm D] getNet]] kind source
+  if {$kind eq "port"} { return [expr {$source in $async_ports}] }
+  if {$kind eq "inst" && [dict exists $clock_of $source]} {
+    return [expr {[dict get $clock_of $source] ne [dict get $clock_of $inst]}]
+  }
+  return 0
+}
+
+set visited [dict create]
+set core_lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set problems {}
+  set net [$block findNet "scan_in\[$chain\]"]
+  set length 0
+  set clocks {}
+  set last ""
+  set port ""
+  while {$net ne "NULL" && $net ne ""} {
+    lassign [next_in_chain $net] flops port
+    if {[llength $flops] > 1} { lappend problems "[llength $flops] SI loads after [expr {$last eq "" ? "scan_in" : [$last getName]}]" }
+    if {![llength $flops]} break
+    set last [lindex $flops 0]
+    if {[dict exists $visited $last]} {
+      lappend problems "[$last getName] seen twice"
+      break
+    }
+    dict set visited $last $chain
+    lappend clocks [dict get $clock_of $last]
+    incr length
+    set net [[$last findITerm QN] getNet]
+  }
+  if {$port ne "scan_out\[$chain\]"} { lappend problems "does not reach scan_out\[$chain\]" }
+  set clocks [lsort -unique $clocks]
+  set planned [expr {$chain == 0 ? "ring_clk" : "core_clk"}]
+  if {$clocks ne $planned} { lappend problems "clocks $clocks, $planned planned" }
+  if {$last ne "" && [first_stage $last]} { lappend problems "ends on the synchronizer stage [$last getName]" }
+  if {$chain > 0} { lappend core_lengths $length }
+  verdict "scan chain $chain" [expr {$length > 0 && ![llength $problems]}] "$length flops on $clocks [join $problems {, }]"
+}
+set balanced [expr {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1}]
+verdict "scan balance" $balanced "core chains of $core_lengths flops"
+verdict "scan coverage" [expr {[dict size $visited] == $scan_count}] "[dict size $visited] of $scan_count scan flops on a chain"
+set gates 0
+set loose {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gates
+  if {[net_source [[$inst findITerm SE] getNet]] ne {port scan_en}} { lappend loose [$inst getName] }
+}
+verdict "clock gate test" [expr {$gates > 0 && ![llength $loose]}] \
+  [expr {[llength $loose] ? "[llength $loose] of $gates gates, first [lindex $loose 0], not on scan_en" : "SE of all $gates clock gates on scan_en"}]
+
+# SLICED REGISTERS
+set file [open flow/slice_map.txt]
+set far {}
+set mapped 0
+foreach line [split [read $file] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign $line name x y
+  incr mapped
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    lappend far "$name missing"
+    continue
+  }
+  lassign [$inst getLocation] ix iy
+  set distance [expr {hypot([um $ix] - $x, [um $iy] - $y)}]
+  if {$distance > 1.0} { lappend far [format "%s %.2f um off" $name $distance] }
+}
+close $file
+verdict "slice sites" [expr {$mapped > 0 && ![llength $far]}] \
+  [expr {[llength $far] ? "[llength $far] of $mapped registers, first [lindex $far 0]" : "$mapped registers within 1 um of their sites"}]
+
+# CONSTRAINTS
+# Each mode is read in a session of its own: no endpoint may be
+# unconstrained and no name in the SDC may match nothing.
+foreach mode {func shift} {
+  set script $build/check_sdc_$mode.tcl
+  set file [open $script w]
+  puts $file "read_db $placed_db"
+  puts $file "source flow/libraries.tcl"
+  puts $file "read_sdc constraints/$mode.sdc"
+  puts $file "check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops"
+  puts $file "puts \"sdc read: done\""
+  close $file
+  catch {exec openroad -no_init -exit $script 2>@1} log
+  set unmatched [regexp -all -line {not found|matched no|no match} $log]
+  set unconstrained 0
+  regexp {(\d+) unconstrained endpoints} $log -> unconstrained
+  set read [string match "*sdc read: done*" $log]
+  set loose [regexp -all -line {^Warning: There (is|are) \d+ } $log]
+  verdict "constraints $mode" [expr {$read && !$unmatched && !$unconstrained && !$loose}] \
+    "[expr {$read ? "read" : "not read"}], $unconstrained unconstrained endpoints, $unmatched names matching nothing, $loose check_setup warnings"
+}
+
+puts "check_floorplan: [expr {$failures ? "FAIL ($failures)" : "PASS"}]"
+exit [expr {$failures ? 1 : 0}]
