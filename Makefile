@@ -3,7 +3,7 @@ include flow/config.mk
 OPENROAD = openroad -no_init -exit
 STAGE_TCL = flow/settings.tcl flow/libraries.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn place cts route finish slice_map check_floorplan early model bench clean
+.PHONY: all synth floorplan pdn place cts route finish slice_map check_floorplan early model cases bench xprop latency test test_bench test_mutants_coverage test_model test_xprop test_latency test_place test_early test_check_floorplan clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -54,13 +54,49 @@ check_floorplan: $(BUILD)/4_place.odb
 	  grep -q "^check_floorplan: PASS" $(BUILD)/check_floorplan.log
 
 early: $(BUILD)/4_place.odb
-	signoff run signoff/peel_cfo.toml --early $(BUILD)/4_place.odb
+	signoff run signoff/peel_cfo.toml --early $(BUILD)/4_place.odb --out build/signoff/early
 
+# VERIFICATION
 model:
-	@echo "make model: no protocol model is set up yet"; false
+	python3 model/check_model.py
+
+cases:
+	python3 model/make_cases.py
 
 bench:
-	@echo "make bench: no bench target is set up yet"; false
+	signoff run signoff/peel_cfo.toml --only lock,design,bench --out build/signoff/bench
+
+xprop:
+	bash scripts/check_xprop.sh
+
+latency:
+	bash scripts/check_latency.sh
+
+# CI
+# Each step runs even when an earlier one fails, and the closing line counts
+# them.
+TEST_STEPS = bench mutants_coverage model xprop latency place early check_floorplan
+
+test:
+	@passed=0; failed=0; failures=""; \
+	for step in $(TEST_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory test_$$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "failed steps:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+test_bench: bench
+test_mutants_coverage:
+	signoff run signoff/peel_cfo.toml --only mutants,coverage -j 6 --out build/signoff/mutants
+test_model: model
+test_xprop: xprop
+test_latency: latency
+test_place: place
+test_early: early
+test_check_floorplan: check_floorplan
 
 clean:
 	rm -rf $(BUILD)

@@ -379,3 +379,80 @@ balanced among themselves. No chain mixes clocks, and no chain ends on a
 synchronizer's first stage. In the functional mode ``scan_en`` and
 ``test_mode`` are 0. In shift mode ``test_mode`` is 1 and ``scan_en`` is a
 timed input, so that its transitions are timed at both corners.
+
+Floorplan
+---------
+
+The block is a rectangle of 1.6:1, long east-west, at 52% utilization counted
+as standard cells plus macros over the core area. The floorplan script sizes
+it from the netlist after the scan swap. The trial netlist gives 8,134 um2 of
+cells and 4,254 um2 of macros, so a core of 195.21 x 122.04 um (23,823 um2)
+inside a die of 199.53 x 126.36 um, with eight rows of margin. The outline is
+fixed at RTL freeze from the frozen netlist.
+
+.. code-block:: text
+
+    north: core_clk (NW corner)  core_rst_n  ring_*
+   +---------+-------------------------------------+-------------+
+   | peak_*  |  candidate table (2 macros, north)  |  regression | retune_*
+   |         |  sequencer, ring node, handshakes   |  raster snap| cand_*
+   +---------+-------------------------------------+  vectoring, |
+   | capture |  lane 0: NCO | 17 sliced stages     |  linear     |
+   | banks   |  lane 1                             +-------------+
+   | 2 x 2,  |  lane 2                             |  rotator    |
+   | facing  |  lane 3                             |  (south to  |
+   | channel |                     zoom buffers    |   north)    |
+   +---------+-------------------------------------+-------------+
+    south: scan_*           s_axis_* on the west edge, south half
+
+- The four capture banks (16.72 x 42 um each) form a 2 x 2 block flush with
+  the west and south core edges. The west column is mirrored (MY) and the east
+  column unmirrored (R0), so both face a 12 um channel that holds the capture
+  writer, the ``s_axis_`` registers and the read registers. Bank k sits level
+  with lane k.
+- Over the bank columns M1 to M4 are blocked, so stream and read data cross
+  them on M6, the only horizontal layer above. The ``s_axis_`` pins are on
+  M6.
+- The lanes run west to east as bit-sliced arrays from the channel, bits
+  north-south and stages west-east. The stage registers of every lane and of
+  the rotator (4,524 flops) are placed from the committed site map
+  (``flow/slice_map.txt``) and fixed, and each ends within 1 um of its site.
+- The zoom buffers sit back to back on the south edge where the lanes end.
+  The back end takes the east 23.4% of the core: the rotator runs south to
+  north from the zoom buffers, then the accumulators, the vectoring and linear
+  CORDICs, the snap, the regression and the east output registers.
+- The two table macros sit back to back on the north edge in the middle,
+  under the ring pins, beside the sequencer and the ring node.
+- Every macro has a 2 um halo, sits on the manufacturing grid and is never
+  turned by 90 degrees.
+
+Pins are grouped by interface: ``core_clk`` at the west end of the north
+edge on M7, the reset and the ring on the north edge on M5, the sample stream
+on the south half of the west edge on M6, the peaks on its north part on M4,
+the results and the retune word on the east edge on M4, and scan on the south
+edge on M5.
+
+Power grid. M1 and M2 followpins, M5 and M6 straps over cells and macros at a
+5.4 um pitch, M7 straps at 21.6 um, and M8 and M9 straps at 21.6 um that carry
+the block's supply pins. Signals use M1 to M7. Taps stand at most 25 um
+apart, against the kit's 30 um.
+
+Clocking
+--------
+
+``core_clk`` enters at the northwest corner, farthest from the lanes and the
+back end. Its tree is a trunk from the pin to the centre of the sinks, an
+H-tree from there to equal-delay taps over the lane, east and north bands,
+and leaf trees below the taps, each starting with the same head cell (its
+clock gate, or a matched buffer on ungated leaves). The SRAM clock pins join
+the register tree rather than a separate macro tree. The budget at SS is
+200 ps from the pin to every tap and 150 ps of leaf, so insertion stays at or
+under 350 ps and skew at or under 80 ps, SRAM clock pins included. Registers
+on port paths sit within 30 ps of the mean arrival.
+
+``ring_clk`` has its own small tree over the ring node and its half of the
+handshakes.
+
+Flops are LVT. Clock buffers may be SLVT where the insertion budget needs
+them, and other logic takes SLVT only where a path needs it, at most 35% of
+all cells.
