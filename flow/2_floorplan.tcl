@@ -86,8 +86,10 @@ foreach {group master patterns count} $macro_groups {
   set height [ord::dbu_to_microns [$lib_master getHeight]]
   switch $group {
     bank {
+      # The upper bank's lowest pins need a gap above the lower bank's
+      # obstruction, or their access breaks M4 spacing.
       set east [expr {$core_x0 + $width + $bank_channel}]
-      set top [expr {$core_y0 + $height}]
+      set top [expr {$core_y0 + $height + $bank_gap}]
       set places [list $core_x0 $top MY  $east $top R0  $core_x0 $core_y0 MY  $east $core_y0 R0]
     }
     zoom {

@@ -48,6 +48,7 @@ detailed_route -output_drc $out/6_route_drc.rpt \
   -droute_end_iter 64 -save_guide_updates
 
 # FILL
+write_db $out/6_route_unfilled.odb
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -5,6 +5,7 @@ set core_margin 2.16          ;# die edge to core edge, 8 rows
 set site_name asap7sc7p5t
 set halo 2.0
 set bank_channel 12.0         ;# between the two capture bank columns
+set bank_gap 0.96             ;# between the stacked banks, 20 M4 tracks
 set east_band 0.234           ;# back end, share of the core width
 
 # Macros by master and instance patterns: group master patterns count. One
@@ -71,5 +72,10 @@ set cts_balance_passes 2
 set hold_margin 10                           ;# ps
 
 # ROUTING
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill of both flavours, since an SLVT cell needs SLVT fill beside it.
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
