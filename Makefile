@@ -3,7 +3,7 @@ include flow/config.mk
 OPENROAD = openroad -no_init -exit
 STAGE_TCL = flow/settings.tcl flow/libraries.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn place cts route finish slice_map check_floorplan early model cases bench xprop latency test test_bench test_mutants_coverage test_model test_xprop test_latency test_place test_early test_check_floorplan clean
+.PHONY: all synth floorplan pdn place cts route finish slice_map check_floorplan early model cases bench xprop latency test test_bench test_mutants_coverage test_model test_xprop test_latency test_place test_early test_check_floorplan paths picture vt_mix clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -100,3 +100,16 @@ test_check_floorplan: check_floorplan
 
 clean:
 	rm -rf $(BUILD)
+
+# REPORTS
+# Worst paths of a saved stage: make paths DATABASE=build/flow/4_place.odb
+paths:
+	DATABASE=$(DATABASE) $(OPENROAD) scripts/report_paths.tcl
+
+# Layout picture of a saved stage: make picture DATABASE=... IMAGE=runs/placed.png
+picture:
+	DATABASE=$(DATABASE) IMAGE=$(IMAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture.tcl
+
+# Vt mix of a saved stage: make vt_mix DATABASE=build/flow/5_cts.odb
+vt_mix:
+	DATABASE=$(DATABASE) $(OPENROAD) scripts/check_vt_mix.tcl

@@ -1,0 +1,88 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. Slack is at SS for
+setup and at FF for hold, in ps, from the flow's own report at the end of the
+stage (placement parasitics before the tree, global-route parasitics after
+it). Area is the design area (standard cells and macros) reported by the
+stage. DRC is the detailed router's count at the end of routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - GR overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial-l4
+     - synthesis, placement
+     - -4,424
+     - -36,865,012
+     - not read
+     - 0
+     -
+     - 12,388
+     - ``trial_synthesis.rst``, ``place_1.rst``
+   * - trial-l2
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 9,533
+     - ``trial_synthesis.rst``
+   * - place-2
+     - placement
+     - +75.0
+     - 0
+     - not read
+     - 0
+     -
+     - 12,468
+     - ``place_1.rst``
+   * - cts-1
+     - clock tree
+     - +73.4
+     - 0
+     - +9.7
+     - 0
+     -
+     - 12,924
+     - ``cts_1.rst``
+   * - route-1
+     - detailed route, stopped at pin access
+     - +60.9
+     - 0
+     - +10.0
+     - 0
+     - not reached
+     - 12,924
+     - ``route_1.rst``
+   * - route-2
+     - detailed route, stopped at fill
+     -
+     -
+     -
+     - 0
+     - 2
+     -
+     - ``route_1.rst``
+   * - place-3
+     - placement (banks 0.96 um apart)
+     - +88.5
+     - 0
+     - -13.6 (before the tree)
+     - 0
+     -
+     - 12,468
+     - ``place_worst_paths.txt``
+
+The figures of place-3 come from commit 51bb84f with the bank gap and the
+fill list of the following commit, the others from the working flow of the
+same afternoon. None of these runs is a sign-off run.
