@@ -38,6 +38,11 @@ early registers up also delayed the whole tree.
      - +2.0
 
 Both runs miss the insertion limit, and cts-1 also the skew limit. These are
-flow estimates; the sign-off clock check has not run on them. The designed
-trunk and H-tree of the specification, with SLVT trunk buffers where the
-budget needs them, is the next step.
+flow estimates; the sign-off clock check has not run on them. cts-2 is the
+designed structure of the specification: a trunk of four buffers over 166 um
+from the pin at (5.1, 123.2) to the middle of the sinks at (113.8, 65.9), an
+H-tree to eight taps on a 4 x 2 grid, one head cell on every leaf (nine clock
+gates and eight head buffers), and leaf trees by the tree builder. Its 166 um
+trunk alone is close to the pin-to-tap budget, so the next run needs faster
+trunk buffers (SLVT, as the specification allows) or fewer levels below the
+taps; we have not yet tried either.
