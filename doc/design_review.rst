@@ -39,20 +39,20 @@ test or run that covers it. A second reading of the plan added S1 to S3.
      - A side bit moves the window to -5..+2 or -2..+5 eighths, the peak is
        picked among the six interior bins, and a denominator that is not
        positive gives no peak.
-     - runs ``tones`` (plus and minus 0.45 of a bin) and ``zero``
+     - runs ``tones`` (plus and minus 0.45 of a bin, and the edge case) and ``zero_capture``
    * - R4
      - With one candidate, one frequency or no weight the solve divides 0 by 0,
        and the result corrects every second-pass NCO word.
      - serious
      - No weight gives no fit and skips pass 2. A determinant below S0 * S0
        fits the offset alone.
-     - runs ``peaks`` (0, 1 and 2 peaks) and ``zero``
+     - runs ``few_peaks`` (0, 1 and 2 peaks) and ``zero_capture``
    * - R5
      - A unit whose clock gate is off at the reset edge keeps stale valid bits
        and counters.
      - serious
      - Every clock gate is enabled while its domain's reset is asserted.
-     - runs ``reset_regression`` and ``reset_both`` (random start); gate-level
+     - runs ``idle_regression`` and ``both_resets`` (random start); gate-level
        simulation from random states
    * - R6
      - ``scan_en`` held by case analysis in both modes leaves its transitions
@@ -69,7 +69,7 @@ test or run that covers it. A second reading of the plan added S1 to S3.
      - Four-phase handshake, held data without reset loaded only while request
        and acknowledge are low, each reset carried to the far side, and a
        minimum reset of 48 ns.
-     - runs ``reset_core``, ``reset_ring`` and ``reset_both``; sign-off
+     - runs ``core_reset``, ``ring_reset`` and ``both_resets``; sign-off
        crossings
    * - R8
      - A trunk that runs east from the northwest pin and drops spines on its
@@ -89,7 +89,7 @@ test or run that covers it. A second reading of the plan added S1 to S3.
      - A 129th peak before the start wraps the table pointer onto entry 0.
      - minor
      - ``peak_ready`` handling at the 128-entry limit (now as in S2).
-     - run ``peaks130``
+     - run ``overflow``
    * - R11
      - Over the bank columns only M6 runs east-west, and the bands overfill
        the estimated core.
@@ -118,7 +118,7 @@ test or run that covers it. A second reading of the plan added S1 to S3.
      - serious
      - Outside a run ``peak_ready`` stays high, and surplus peaks are accepted,
        discarded and flagged as overflow.
-     - run ``peaks130``
+     - run ``overflow``
    * - S3
      - A beat held at the stream port while ``s_axis_tready`` is low becomes
        the first beat of the next capture, after a gap.
@@ -126,4 +126,4 @@ test or run that covers it. A second reading of the plan added S1 to S3.
      - ``s_axis_tready`` is high outside a capture (except in reset), those
        beats are discarded, and a capture stores the beats accepted after its
        command.
-     - run ``stream_held``
+     - run ``stream``
