@@ -5,6 +5,10 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below is a case that fails on the plan
 as first written, with its severity, the fix now in the specification, and the
 test or run that covers it. A second reading of the plan added S1 to S3.
+The bench runs, the latency check, the floorplan check and the trial
+synthesis have run and pass. The covers that name sign-off checks or
+gate-level simulation have not run yet, since no whole sign-off run has been
+made.
 
 .. list-table::
    :header-rows: 1
