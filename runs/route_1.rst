@@ -32,4 +32,28 @@ since the fill list held only LVT cells, and the routed database was lost.
 
 Fixes for the next run: the banks of a column stand 0.96 um (20 M4 tracks)
 apart, the fill list holds both flavours, and the routed database is saved
-before fill. Route-3 runs on them.
+before fill.
+
+Route-3 ran with these fixes and ended with no violation after 43 minutes of
+detailed routing on four threads. The finish stage filled the rows (83,826
+fill instances), wrote the GDS and extracted parasitics. With them the flow
+reads +171.8 ps of setup slack at SS, and -52.3 ps of hold slack at FF, since
+the flow has no hold repair after routing yet. The worst hold paths end on
+scan inputs (SI), for example ``scan_in[4]`` at -33.6 ps, where the chains
+join flops whose clocks arrive at different times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - DRC
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - route-2
+     - 2
+     - not read
+     - not read
+   * - route-3
+     - 0
+     - +171.8
+     - -52.3

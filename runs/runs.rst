@@ -82,7 +82,24 @@ stage. DRC is the detailed router's count at the end of routing.
      -
      - 12,468
      - ``place_worst_paths.txt``
+   * - cts-2
+     - clock tree (trunk, H-tree, leaf trees)
+     - +8.7
+     - 0
+     - +2.0
+     - 0
+     -
+     -
+     - ``cts_1.rst``
+   * - route-3
+     - detailed route, fill, GDS, extraction
+     - +171.8 (extracted)
+     - 0
+     - -52.3 (extracted)
+     - 0
+     - 0
+     -
+     - ``route_1.rst``, ``routed.png``
 
-The figures of place-3 come from commit 51bb84f with the bank gap and the
-fill list of the following commit, the others from the working flow of the
-same afternoon. None of these runs is a sign-off run.
+place-3, cts-2 and route-3 ran the flow of commit 704145e. The earlier runs
+used the working flow of the same afternoon. None of these runs is a sign-off run.

@@ -10,7 +10,7 @@ the NCO words for an optional second pass. The block is one flat ASAP7 macro
 at 1,105.92 MHz (`core_clk`), with a 100 MHz register ring (`ring_clk`) and
 eight SRAM macros.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
 ## Targets and results
 
