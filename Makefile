@@ -3,7 +3,7 @@ include flow/config.mk
 OPENROAD = openroad -no_init -exit
 STAGE_TCL = flow/settings.tcl flow/libraries.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn place cts route finish slice_map check_floorplan early model cases bench xprop latency test test_bench test_mutants_coverage test_model test_xprop test_latency test_place test_early test_check_floorplan paths picture vt_mix clean
+.PHONY: all synth floorplan pdn place cts route finish slice_map check_floorplan early model cases bench xprop latency test test_bench test_mutants_coverage test_model test_xprop test_latency test_place test_early test_check_floorplan paths picture vt_mix signoff clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -113,3 +113,13 @@ picture:
 # Vt mix of a saved stage: make vt_mix DATABASE=build/flow/5_cts.odb
 vt_mix:
 	DATABASE=$(DATABASE) $(OPENROAD) scripts/check_vt_mix.tcl
+
+# SIGN-OFF
+# The whole flow from a clean checkout, the sign-off command on the final
+# layout, and the project's own checks of what it doesn't measure.
+signoff: $(BUILD)/7_finish.odb
+	signoff run signoff/peel_cfo.toml -j 10 --out build/signoff/peel_cfo; \
+	  status=$$?; \
+	  $(MAKE) --no-print-directory xprop latency check_floorplan || status=1; \
+	  $(MAKE) --no-print-directory vt_mix DATABASE=$(BUILD)/7_finish.odb || status=1; \
+	  exit $$status

@@ -7,6 +7,16 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
 
+# NET NAMES
+# A clock buffer of the tree and the net it drives share a name, which
+# Verilog readers reject, so such nets take a suffix.
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+  }
+}
+
 # VIEWS
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
