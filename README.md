@@ -14,14 +14,15 @@ eight SRAM macros.
 
 ## Targets and results
 
-Figures are from commit 704145e unless a row says otherwise. Flow figures are
-the flow's own estimates (placement or global-route parasitics), not sign-off
-figures: no whole `signoff run` has been made yet.
+Figures are from the flow of commit 704145e and the sign-off runs recorded in
+`runs/signoff_1.rst`. Rows marked (flow) are the flow's own estimates, not
+sign-off figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | `core_clk` setup at SS | WNS >= 0 at 904.2 ps | +88.5 ps placed, +8.7 ps after the tree | runs place-3, cts-2 (flow) |
-| Hold at FF | WNS >= 0 | +2.0 ps after the tree | run cts-2 (flow) |
+| Setup at SS, sign-off | WNS >= 0 | +54.8 ps | sign-off run 1 |
+| Hold, sign-off | WNS >= 0 | -10.5 ps (shift, FF), -4.9 ps (func, FF) | sign-off run 1, open |
 | Throughput | <= 576 cycles per candidate | 550.48 | bench run `workload` |
 | Mixer latency | <= 21 cycles | 20 | `make latency` |
 | Outline | 1.6:1 at 52% | 1.600, 52.0% (core 195.21 x 122.04 um) | `make check_floorplan` |
@@ -31,7 +32,7 @@ figures: no whole `signoff run` has been made yet.
 | `core_clk` insertion | <= 350 ps | 350 to 404 ps (mean 370) | run cts-2 (flow), open |
 | `core_clk` skew | <= 80 ps | 53.5 ps | run cts-2 (flow) |
 | Routing layers | M1 to M7 signals | M1 to M7 at placement | `make check_floorplan` |
-| Static IR drop | <= 2% per rail | not measured | |
+| Static IR drop | <= 2% per rail | 2.62% VDD, 2.52% VSS | sign-off run 2, open |
 | Coverage | 90% lines and branches | 99.9% lines, 99.4% branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff --only mutants` |
 
@@ -44,17 +45,25 @@ constraints of both modes, and the flow through placement with the designed
 floorplan, power grid, scan chains and sliced registers. CI runs all of this
 (`make test`, about 15 minutes) and passes.
 
-Open:
-- No whole sign-off run yet, so gate-level simulation, equivalence,
-  crossings, timing with extracted parasitics, power, IR drop, DRC and LVS
-  are not judged. The design is not signed off.
-- The clock tree exceeds the 350 ps insertion limit in the flow's estimate
-  (run cts-2), and the designed trunk and H-tree are not yet built as the
-  specification plans them.
-- Routing has not yet finished clean (runs route-1 and route-2).
-- One mutant of the general draw (the regression's clock-gate enable during
-  reset) survives because no state it leaves stale is ever read; another (a
-  clock gate's test enable) survives although the scan enable is held at 0.
+Open (each miss stands in `signoff/pending`):
+- The first whole sign-off runs on the routed layout (`runs/signoff_1.rst`)
+  pass lock, design, bench, coverage, mutants, gate-level simulation,
+  equivalence, structure, crossings, size, placement, grid, macros, routing,
+  LVS, parasitics, electrical, power, corners, SDC, constraints, exceptions
+  and goals. They fail hold slack (by up to 10.5 ps at FF), the clock check
+  (port skew and clock-pin slew), DRC (six markers at supply vias beside a
+  bank), static IR drop (2.62% against 2%) and the RTL comparison. The
+  design is not signed off.
+- The clock tree misses the 350 ps insertion limit in the flow's estimate
+  (404 ps, run cts-2), and no hold repair or ECO stage runs after routing.
+- The `cand_valid`, `retune_valid`, `peak_ready` and `s_axis_tready` outputs
+  pass through a reset mask after their registers, and `cand_ready` and
+  `retune_ready` reach the sequencer through logic, so those ports are not
+  registered right at the pin as the plan states.
+- `test_mode` is read by no logic (listed with its reason).
+- Two mutants of the general draw survive: the regression's clock-gate
+  enable during reset (no state it leaves stale is ever read) and a clock
+  gate's test enable, although the scan enable is held at 0.
 - The RTL is not frozen, so the outline above is the trial netlist's.
 
 ## Layout of the repository
