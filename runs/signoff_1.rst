@@ -97,6 +97,10 @@ renamed nets (``--only parasitics,structure,crossings,rtl,equiv,gatesim,power,ir
 
 The gate-level runs pass and equivalence with the synthesized netlist holds,
 so the rtl failure lies between the RTL and the synthesized netlist as the
-tool's random comparison sees it; we have not diagnosed it yet. The IR drop
+tool's random comparison sees it. The check's ``points.txt`` lists 226
+registers that differ and 344 without a partner, among them ``fit_slope``
+and ``fit_offset``, which the synthesized netlist names after the top-level
+nets that they drive rather than after the RTL registers. Whether that
+naming causes the differences is not yet checked. The IR drop
 sits at the zoom buffers, whose 2.5 mW each meets only the M5 and M6 straps
 over them. Every miss stands in ``signoff/pending``.
