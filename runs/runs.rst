@@ -100,6 +100,15 @@ stage. DRC is the detailed router's count at the end of routing.
      - 0
      -
      - ``route_1.rst``, ``routed.png``
+   * - signoff-1, signoff-2
+     - whole sign-off on route-3
+     - +54.8
+     -
+     - -10.5
+     -
+     - 6 (KLayout deck)
+     - 8,599 cells, 23,823 core
+     - ``signoff_1.rst``
 
 place-3, cts-2 and route-3 ran the flow of commit 704145e. The earlier runs
-used the working flow of the same afternoon. None of these runs is a sign-off run.
+used the working flow of the same afternoon. Only signoff-1 and signoff-2 are sign-off runs; their slack is extracted and timed per corner by the sign-off command.
