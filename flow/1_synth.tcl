@@ -14,11 +14,19 @@ foreach lib [concat $::env(SYNTH_LIBS) $::env(MACRO_LIBS)] {
 read_slang --top $design -G LANES=$::env(LANES) --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# REGISTER ARRAYS
+# Arrays of registers become flops word by word before any memory pass can
+# merge their words, so that each bit keeps its RTL name (x_ring[1][14]).
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # COARSE AND FINE
 # No adder map and no early ABC pass: the liberty mapping below restructures
 # the adders for delay, which the kit's full and half adders would block.
-synth -top $design -flatten -noabc -run :fine
-synth -top $design -flatten -noabc -run fine:
+synth -top $design -flatten -noabc -nofsm -run :fine
+synth -top $design -flatten -noabc -nofsm -run fine:
 opt -purge
 
 # FLOPS
