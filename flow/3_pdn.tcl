@@ -50,12 +50,20 @@ define_pdn_grid -name banks -macro -cells fakeram_256x64 -halo [list $halo $halo
   -voltage_domains CORE -obstructions M6
 add_pdn_stripe -grid banks -layer M5 -width $width -spacing 0.072 -pitch $pitch -offset $offset
 add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078
+# Seven rows of cuts keep the M6 landing under the 0.64 um limit on its
+# height, with every V7 cut enclosed at the ends of the stack.
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 define_pdn_grid -name buffers -macro -cells fakeram7_128x64 -halo [list $halo $halo $halo $halo] \
   -voltage_domains CORE
 add_pdn_stripe -grid buffers -layer M5 -width $width -spacing 0.072 -pitch $pitch -offset $offset
 add_pdn_connect -grid buffers -layers {M4 M5}
 add_pdn_connect -grid buffers -layers {M5 M6}
+# Each of these SRAMs draws its 2.5 mW through the M6 straps over it, so
+# M7 straps at the M6 pitch take the current up to M8 within 2.7 um.
+lassign $buffer_m7_strap width pitch offset
+add_pdn_stripe -grid buffers -layer M7 -width $width -spacing 0.4 -pitch $pitch -offset $offset
+add_pdn_connect -grid buffers -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid buffers -layers {M7 M8}
 
 pdngen
 
