@@ -16,7 +16,7 @@ proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 proc clock_buffer {master name input x y} {
   global block db
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -42,6 +42,23 @@ proc move_load {iterm net} {
   $iterm connect $net
 }
 
+# TAP GRID
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+lassign $cts_tap_grid columns rows
+set cell_width [expr {$core_width / $columns}]
+set cell_height [expr {$core_height / $rows}]
+
+proc cell_of {x y} {
+  global core_x0 core_y0 cell_width cell_height columns rows
+  set column [expr {min($columns - 1, max(0, int(($x - $core_x0) / $cell_width)))}]
+  set row [expr {min($rows - 1, max(0, int(($y - $core_y0) / $cell_height)))}]
+  return "$column $row"
+}
+
 # SINKS
 # The SRAM clock pins leave the net while the tree is built and join the
 # nearest leaf afterwards, so that the tree builder makes no macro tree ahead
@@ -65,8 +82,10 @@ foreach iterm [$root getITerms] {
   }
 }
 
-# Each clock gate moves to the middle of its flops, where its leaf starts.
+# Each clock gate moves to the middle of its flops, where its leaf starts,
+# and takes the SLVT flavour, as the other cells of the tree do.
 foreach gate $gates {
+  $gate swapMaster [$db findMaster $cts_gate_cell]
   set loads {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
@@ -77,13 +96,8 @@ foreach gate $gates {
 
 # TRUNK
 # From the pin south to the channel between the banks and the table, east to
-# the middle of the sinks and south to it: one buffer at the pin and one
-# every step along the way.
-set core [$block getCoreArea]
-set core_x0 [um [$core xMin]]
-set core_y0 [um [$core yMin]]
-set core_width [um [$core dx]]
-set core_height [um [$core dy]]
+# the middle of the sinks and south to it: one buffer at the pin, one at the
+# middle and evenly spaced ones between, at most one step apart.
 set pin_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
 set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set pin_y [expr {[um [$core yMax]] - 1.0}]
@@ -106,20 +120,25 @@ foreach gate $gates {
 }
 lassign [centroid $all_sinks] middle_x middle_y
 set waypoints [list $pin_x $pin_y  $pin_x $channel_y  $middle_x $channel_y  $middle_x $middle_y]
+set length 0.0
+foreach {x0 y0} [lrange $waypoints 0 end-2] {x1 y1} [lrange $waypoints 2 end] {
+  set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+set spacing [expr {$length / ceil($length / $cts_trunk_step)}]
 set net [clock_buffer $cts_trunk_buffer clock_trunk_0 $root $pin_x $pin_y]
 set index 1
 set travelled 0.0
-set next_stop $cts_trunk_step
+set next_stop $spacing
 foreach {x0 y0} [lrange $waypoints 0 end-2] {x1 y1} [lrange $waypoints 2 end] {
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  while {$next_stop < $travelled + $length} {
-    set share [expr {($next_stop - $travelled) / $length}]
+  set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  while {$next_stop < $travelled + $leg - 1.0} {
+    set share [expr {($next_stop - $travelled) / $leg}]
     set net [clock_buffer $cts_trunk_buffer clock_trunk_$index $net \
       [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
     incr index
-    set next_stop [expr {$next_stop + $cts_trunk_step}]
+    set next_stop [expr {$next_stop + $spacing}]
   }
-  set travelled [expr {$travelled + $length}]
+  set travelled [expr {$travelled + $leg}]
 }
 set net [clock_buffer $cts_trunk_buffer clock_trunk_$index $net $middle_x $middle_y]
 incr index
@@ -129,9 +148,6 @@ puts [format "clock trunk: %d buffers over %.1f um from the pin at %.1f %.1f to 
 # H-TREE
 # Two branches east and west to the middles of the halves, then one to each
 # tap at the middle of its cell; the branches of a level have equal length.
-lassign $cts_tap_grid columns rows
-set cell_width [expr {$core_width / $columns}]
-set cell_height [expr {$core_height / $rows}]
 set taps {}
 foreach side {0 1} {
   set half_x [expr {$core_x0 + ($side + 0.5) * $core_width / 2}]
@@ -143,13 +159,6 @@ foreach side {0 1} {
       dict set taps "$column $row" [clock_buffer $cts_tap_buffer clock_tap_${column}_$row $half_net $x $y]
     }
   }
-}
-
-proc cell_of {x y} {
-  global core_x0 core_y0 cell_width cell_height columns rows
-  set column [expr {min($columns - 1, max(0, int(($x - $core_x0) / $cell_width)))}]
-  set row [expr {min($rows - 1, max(0, int(($y - $core_y0) / $cell_height)))}]
-  return "$column $row"
 }
 
 # LEAF HEADS
@@ -184,9 +193,70 @@ clock_tree_synthesis -clk_nets $leaf_nets -buf_list $cts_buffers -root_buf [lind
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -dont_use_dummy_load
 
+# LEAF OUTLIERS
+# The tree builder can leave a register on a leaf buffer far from it, whose
+# long wire then breaks the clock slew limit. Such a register moves to the
+# nearest leaf buffer of the same tree.
+proc tree_leaves {net} {
+  set leaves {}
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^clk(buf|load)} [$inst getName]]} {
+      set leaves [concat $leaves [tree_leaves [[$inst findITerm Y] getNet]]]
+    } else {
+      incr flops
+    }
+  }
+  if {$flops} { lappend leaves $net }
+  return $leaves
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+set moved 0
+foreach head $heads {
+  set leaves [tree_leaves $head]
+  set places [dict create]
+  foreach leaf $leaves {
+    dict set places $leaf [[driver_of $leaf] getLocation]
+  }
+  foreach leaf $leaves {
+    lassign [dict get $places $leaf] dx dy
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance <= [dbu $cts_leaf_reach]} continue
+      set best $leaf
+      set best_distance $distance
+      dict for {other place} $places {
+        lassign $place ox oy
+        set d [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$d < $best_distance} {
+          set best $other
+          set best_distance $d
+        }
+      }
+      if {$best ne $leaf} {
+        move_load $iterm $best
+        incr moved
+      }
+    }
+  }
+}
+puts "clock tree: $moved registers moved to a nearer leaf"
+
 # SRAM CLOCK PINS
 # Each joins the clock buffer nearest to it on the tree of its old net: an
-# ungated head's tree for core_clk, the table gate's tree for the table.
+# ungated head's tree for core_clk, the table gate's tree for the table. That
+# buffer takes the strongest size, for the SRAM pin and its longer wire.
 proc tree_root {net} {
   global head_names
   while {![dict exists $head_names [$net getName]]} {
@@ -220,6 +290,7 @@ foreach entry $srams {
   }
   if {$best eq ""} { error "clock tree: no leaf for [[$pin getInst] getName]" }
   $pin connect $best
+  [driver_of $best] swapMaster [$db findMaster $cts_sram_leaf_buffer]
   puts [format "clock tree: [[$pin getInst] getName] on [$best getName], %.1f um away" [um $best_distance]]
 }
 

@@ -61,16 +61,19 @@ set place_density 0.60
 # builder makes the leaf trees below them.
 set cts_tap_grid {4 2}                       ;# columns rows
 set cts_trunk_buffer BUFx12f_ASAP7_75t_SL
-set cts_trunk_step 80.0                      ;# um between trunk buffers
+set cts_trunk_step 90.0                      ;# um, most between trunk buffers
 set cts_tap_buffer BUFx16f_ASAP7_75t_SL
 set cts_head_buffer BUFx12f_ASAP7_75t_SL
+set cts_gate_cell ICGx1_ASAP7_75t_SL
+set cts_sram_leaf_buffer BUFx16f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_cluster_size 40
 set cts_cluster_diameter 50
+set cts_leaf_reach 35.0                       ;# um, leaf buffer to register
 set cts_delay_cell BUFx2_ASAP7_75t_L
 set cts_delay_step 24.0                      ;# ps, about one delay cell at SS
 set cts_balance_passes 2
-set hold_margin 10                           ;# ps
+set hold_margin 10                           ;# ps, after the tree
 
 # ROUTING
 # Fill of both flavours, since an SLVT cell needs SLVT fill beside it.
