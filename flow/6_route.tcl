@@ -34,7 +34,7 @@ repair_design
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $out/6_route_congestion_repair.rpt

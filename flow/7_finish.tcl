@@ -1,21 +1,11 @@
 source flow/settings.tcl
 set out $::env(BUILD)
 
-read_db $out/6_route.odb
+read_db $out/6_eco.odb
 source flow/libraries.tcl
 set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
-
-# NET NAMES
-# A clock buffer of the tree and the net it drives share a name, which
-# Verilog readers reject, so such nets take a suffix.
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-  }
-}
 
 # VIEWS
 # The database and the DEF are written before extraction, which drops the
@@ -29,6 +19,9 @@ exec $::env(PYTHON_EXE) flow/gds.py $out/7_finish.def $out/7_finish.gds >@ stdou
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/7_finish.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/7_finish.spef
+}
 
 # REPORTS
 report_checks -path_delay max -corner SS -group_path_count 10 -digits 1 > $out/7_finish_paths.txt

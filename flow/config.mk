@@ -2,7 +2,7 @@
 export DESIGN      = peel_cfo
 export LANES      ?= 4
 export RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
-export THREADS    ?= 4
+export THREADS    ?= 8
 export BUILD      ?= build/flow
 
 # KIT

@@ -76,6 +76,7 @@ set cts_balance_passes 2
 set hold_margin 10                           ;# ps, after the tree
 
 # ROUTING
+set route_hold_margin 20                     ;# ps, on global-route parasitics
 # Fill of both flavours, since an SLVT cell needs SLVT fill beside it.
 set fill_cells {}
 foreach flavour {L SL} {
@@ -83,3 +84,7 @@ foreach flavour {L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
 }
+
+# ECO
+set eco_hold_margin 5                        ;# ps, on extracted delays
+set eco_sram_clock_buffer BUFx12f_ASAP7_75t_SL
