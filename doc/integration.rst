@@ -21,9 +21,13 @@ Clocks and resets
 Ports
 -----
 
-Every port but the clocks and resets is registered next to its pin, so the
-chip level sees one register and a short wire behind each pin. The budgets
-that the macro was closed with are the chip's share of each interface:
+Every data port is registered next to its pin. The handshake outputs
+``s_axis_tready``, ``peak_ready``, ``cand_valid``, ``retune_valid`` and
+``ring_out_valid`` are each a register ANDed with the synchronized reset of
+its domain, so that no transfer completes in reset. The ready inputs
+``cand_ready`` and ``retune_ready`` reach their registers through a few gates
+of the handshake logic. The budgets that the macro was closed with are the
+chip's share of each interface:
 
 .. list-table::
    :header-rows: 1

@@ -385,10 +385,11 @@ Floorplan
 
 The block is a rectangle of 1.6:1, long east-west, at 52% utilization counted
 as standard cells plus macros over the core area. The floorplan script sizes
-it from the netlist after the scan swap. The trial netlist gives 8,134 um2 of
-cells and 4,254 um2 of macros, so a core of 195.21 x 122.04 um (23,823 um2)
-inside a die of 199.53 x 126.36 um, with eight rows of margin. The outline is
-fixed at RTL freeze from the frozen netlist.
+it from the netlist after the scan swap. The RTL is frozen, and the frozen
+netlist gives 8,139 um2 of cells and 4,254 um2 of macros, so a core of
+195.264 x 122.040 um (23,830 um2) inside a die of 199.584 x 126.360 um, with
+eight rows of margin. This outline is fixed. An RTL change from here on needs
+a reason from a report, a review or a failing test.
 
 .. code-block:: text
 
