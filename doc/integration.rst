@@ -81,6 +81,15 @@ Test
 Routing
 -------
 
-Signals inside the macro use M1 to M7. M8 and M9 carry only the power straps
-and the supply pins, so the chip may route over the macro on M8 and above
-only where its grid leaves room.
+Signals inside the macro use M1 to M7, and M8 and M9 carry only the power
+straps and the supply pins. The LEF obstructs every layer over the whole
+macro, so the chip routes around it.
+
+Timing views
+------------
+
+The Liberty views are written one corner to a session, from the functional
+SDC without its driving cells. They carry no OCV derate, so their input
+setup and hold arcs read 12 to 24 ps better than flat timing with the 5%
+derates. Boundary hold should be closed flat, with the delivered netlist and
+SPEF, or with that margin.

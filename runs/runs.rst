@@ -109,6 +109,82 @@ stage. DRC is the detailed router's count at the end of routing.
      - 6 (KLayout deck)
      - 8,599 cells, 23,823 core
      - ``signoff_1.rst``
+   * - rtl-1 to rtl-3
+     - sign-off ``rtl`` only, on placed databases
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rtl_1.rst``
+   * - cts-A to cts-I
+     - clock tree trials on the placed database of place-3
+     - +24.7 to +47.0
+     - 0
+     - +2.0 to +7.9
+     -
+     -
+     - 12,882 to 13,063
+     - ``cts_2.rst``
+   * - eco-1
+     - ECO passes on route-3, routing stopped
+     - +54.8
+     -
+     - +5.1
+     -
+     - 455,053 (stopped)
+     -
+     - ``eco_1.rst``
+   * - place-4
+     - placement, frozen RTL
+     - +64.6
+     - 0
+     - not read
+     - 0
+     -
+     - 12,466
+     - ``outline.rst``
+   * - cts-3
+     - clock tree
+     - +71.6
+     - 0
+     - +9.5
+     -
+     -
+     - 12,898
+     - ``cts_2.rst``
+   * - route-4
+     - detailed route, 5,621 hold buffers at global route
+     - +38.2 (global route)
+     - 0
+     - +18.9 (global route)
+     - 0
+     - 0
+     -
+     - ``eco_1.rst``
+   * - eco-2, signoff-3
+     - ECO without change, finish, whole sign-off
+     - +86.5
+     -
+     - -70.0 (shift)
+     -
+     - over 19,000 (KLayout deck)
+     - 8,966 cells
+     - ``signoff_2.rst``
+   * - eco-3, signoff-4
+     - SRAM clock buffers, 10 hold buffers, routed again, finish, whole sign-off
+     - +98.5
+     -
+     - +4.2
+     - 0
+     - 0
+     - 8,969 cells, 23,830 core
+     - ``signoff_2.rst``
 
 place-3, cts-2 and route-3 ran the flow of commit 704145e. The earlier runs
-used the working flow of the same afternoon. Only signoff-1 and signoff-2 are sign-off runs; their slack is extracted and timed per corner by the sign-off command.
+used the working flow of the same afternoon. place-4 to eco-3 ran the flow
+of the frozen RTL (commits 09df1af to a56ed4b, eco-3 with the ECO passes of
+a56ed4b and extraction inside the functional pass). Only the signoff rows
+are sign-off runs; their slack is extracted and timed per corner by the
+sign-off command.

@@ -14,57 +14,71 @@ eight SRAM macros.
 
 ## Targets and results
 
-Figures are from the flow of commit 704145e and the sign-off runs recorded in
-`runs/signoff_1.rst`. Rows marked (flow) are the flow's own estimates, not
-sign-off figures.
+Figures are from sign-off run 4 (`runs/signoff_2.rst`) and the project's own
+checks on the same layout, built by the flow of commit 0921d9d from the
+frozen RTL. The block is not signed off: the static IR drop on VDD misses its
+limit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `core_clk` setup at SS | WNS >= 0 at 904.2 ps | +88.5 ps placed, +8.7 ps after the tree | runs place-3, cts-2 (flow) |
-| Setup at SS, sign-off | WNS >= 0 | +54.8 ps | sign-off run 1 |
-| Hold, sign-off | WNS >= 0 | -10.5 ps (shift, FF), -4.9 ps (func, FF) | sign-off run 1, open |
-| Throughput | <= 576 cycles per candidate | 550.48 | bench run `workload` |
+| Setup, every mode and corner | WNS >= 0 | +98.5 ps | sign-off run 4 |
+| Hold, every mode and corner | WNS >= 0 | +4.2 ps | sign-off run 4 |
+| Clock checks (port skew, clock-pin slew) | per the limits | pass | sign-off run 4 |
+| `core_clk` insertion at SS | <= 350 ps | 324.4 ps (SRAM clock pins included) | `make check_clock` |
+| `core_clk` skew | <= 80 ps at every corner | 78.4 ps SS, 59.0 TT, 47.5 FF | `make check_clock` |
+| Static IR drop | <= 2% per rail | 2.097% VDD (open), VSS passes | sign-off run 4 |
+| DRC, LVS, routing | no marker | pass (DRC on 52 of 260 windows) | sign-off run 4 |
+| Throughput | <= 576 cycles per candidate | 550.48 | sign-off run 4, bench run `workload` |
 | Mixer latency | <= 21 cycles | 20 | `make latency` |
-| Outline | 1.6:1 at 52% | 1.600, 52.0% (core 195.21 x 122.04 um) | `make check_floorplan` |
-| Placed cells | about 50,000 planned, 100,000 ceiling | 53,955 placed, 59,107 after the tree | runs place-3, cts-1 |
-| SLVT share | <= 35% of cells | 0.9% after the tree | `make vt_mix` on cts-2 |
-| Sliced registers on their sites | within 1 um | 4,524 of 4,524 after placement | `make check_floorplan` |
-| `core_clk` insertion | <= 350 ps | 350 to 404 ps (mean 370) | run cts-2 (flow), open |
-| `core_clk` skew | <= 80 ps | 53.5 ps | run cts-2 (flow) |
-| Routing layers | M1 to M7 signals | M1 to M7 at placement | `make check_floorplan` |
-| Static IR drop | <= 2% per rail | 2.62% VDD, 2.52% VSS | sign-off run 2, open |
-| Coverage | 90% lines and branches | 99.9% lines, 99.4% branches | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff --only mutants` |
+| Outline | 1.6:1 at 52% | core 195.264 x 122.040 um, die 199.584 x 126.360 um | `runs/outline.rst`, `make check_floorplan` |
+| Cells | about 50,000 planned, 100,000 ceiling | 54,284 synthesized, 57,085 placed | sign-off run 4, run place-4 |
+| SLVT share | <= 35% of cells | 0.8% (536 of 64,753) | `make vt_mix` |
+| Sliced registers on their sites | within 1 um | all, fixed at their sites | `make check_floorplan` |
+| Scan chains | shift through every chain | 8 of 8 | `make scan` |
+| Power | | 71.5 mW (workload, TT) | sign-off run 4 |
+| Coverage | 90% lines and branches | pass | sign-off run 4 |
+| Mutants | 85% of 30, 70% of 20 | pass | sign-off run 4 |
 
 ## Status
 
-Closed: the specification, the reference model and its check, the full RTL
-at four lanes, the self-checking testbench (all twelve runs pass), coverage
-and mutants at their bars, the four-state and mixer-latency checks, the
-constraints of both modes, and the flow through placement with the designed
-floorplan, power grid, scan chains and sliced registers. CI runs all of this
-(`make test`, about 15 minutes) and passes.
+The RTL is frozen, and its outline is fixed (`runs/outline.rst`).
 
-Open (each miss stands in `signoff/pending`):
-- The first whole sign-off runs on the routed layout (`runs/signoff_1.rst`)
-  pass lock, design, bench, coverage, mutants, gate-level simulation,
-  equivalence, structure, crossings, size, placement, grid, macros, routing,
-  LVS, parasitics, electrical, power, corners, SDC, constraints, exceptions
-  and goals. They fail hold slack (by up to 10.5 ps at FF), the clock check
-  (port skew and clock-pin slew), DRC (six markers at supply vias beside a
-  bank), static IR drop (2.62% against 2%) and the RTL comparison. The
-  design is not signed off.
-- The clock tree misses the 350 ps insertion limit in the flow's estimate
-  (404 ps, run cts-2), and no hold repair or ECO stage runs after routing.
-- The `cand_valid`, `retune_valid`, `peak_ready` and `s_axis_tready` outputs
-  pass through a reset mask after their registers, and `cand_ready` and
-  `retune_ready` reach the sequencer through logic, so those ports are not
-  registered right at the pin as the plan states.
+Closed: the specification, the reference model and its check, the RTL at
+four lanes, the self-checking testbench, coverage and mutants, the
+constraints of both modes, and the flow from synthesis to GDS with its ECO
+stage (`make eco`) and the hand-off views (`make views`). Sign-off run 4
+passes every check but the static IR drop: timing in both modes at every
+corner, clocks, routing, DRC, LVS, equivalence, the RTL comparison, gate-level
+simulation, crossings, structure and power. The project's clock, scan, Vt,
+floorplan, four-state and latency checks pass. CI (`make test`) runs the
+testbench, mutants, coverage, the model's check, the four-state and latency
+checks, the flow through placement with `signoff run --early`, and the
+floorplan and scan checks.
+
+Open:
+- Static IR drop on VDD is 2.097% (14.7 mV) at a zoom buffer SRAM against 2%
+  (`signoff/pending`, `runs/pdn_2.rst`). The M7 straps over the 128x64 SRAMs
+  took it down from 2.62%.
+- The DRC deck ran on 52 of the die's 260 windows; the others were not
+  checked.
+- Route-4 took 5,621 hold buffers after global route at a 20 ps margin, most
+  on scan paths between flops whose clocks arrive apart. Stitching the chains
+  by clock arrival would need far fewer; not tried.
+- The ECO stage routes the whole block again when it changes anything, since
+  the detailed router did not take a partly routed database (`runs/eco_1.rst`).
+  The recorded layout (eco-3) extracted inside its functional pass, before
+  extraction moved to a session of its own.
+- The handshake outputs `cand_valid`, `retune_valid`, `peak_ready`,
+  `s_axis_tready` and `ring_out_valid` pass a reset mask after their
+  registers, and `cand_ready` and `retune_ready` reach their registers
+  through a few gates (`doc/integration.rst`).
 - `test_mode` is read by no logic (listed with its reason).
 - Two mutants of the general draw survive: the regression's clock-gate
-  enable during reset (no state it leaves stale is ever read) and a clock
-  gate's test enable, although the scan enable is held at 0.
-- The RTL is not frozen, so the outline above is the trial netlist's.
+  enable during reset and a clock gate's test enable.
+- The Liberty views leave out the 5% derates, so their input setup and hold
+  read 12 to 24 ps better than flat timing; the LEF obstructs M8 and M9 over
+  the whole block.
+- File dates drive make, so after a checkout every stage runs again.
 
 ## Layout of the repository
 
@@ -96,6 +110,10 @@ make and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Only
 | `make model` | the model's check against the committed cases |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make route` | clock tree and routing after placement |
-| `make signoff` | the whole flow and the complete sign-off run |
+| `make eco` | extraction, SRAM clock buffers and hold repair on the routed database, routed again if changed |
+| `make finish` | fill, DEF, netlist, GDS and SPEF |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode |
+| `make check_clock`, `make scan` | `core_clk` insertion and skew, and the scan shift through every chain |
+| `make signoff` | the whole flow, the complete sign-off run and the project's own checks |
 
 `build/` is scratch and never committed.
