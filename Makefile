@@ -49,7 +49,7 @@ $(BUILD)/6_eco.odb: $(BUILD)/6_route.odb flow/6_eco_extract.tcl flow/6_eco_hold.
 	ECO_MODE=shift $(OPENROAD) flow/6_eco_hold.tcl > $(BUILD)/6_eco_shift.log 2>&1 || (tail -20 $(BUILD)/6_eco_shift.log; false)
 	$(OPENROAD) flow/6_eco.tcl > $(BUILD)/6_eco.log 2>&1 || (tail -20 $(BUILD)/6_eco.log; false)
 
-$(BUILD)/7_finish.odb: $(BUILD)/6_eco.odb flow/7_finish.tcl flow/timing.tcl $(STAGE_TCL)
+$(BUILD)/7_finish.odb: $(BUILD)/6_eco.odb flow/7_finish.tcl flow/finish_straps.tcl flow/timing.tcl $(STAGE_TCL)
 	$(OPENROAD) flow/7_finish.tcl > $(BUILD)/7_finish.log 2>&1 || (tail -20 $(BUILD)/7_finish.log; false)
 
 # HAND-OFF VIEWS

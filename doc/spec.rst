@@ -435,8 +435,12 @@ edge on M5.
 
 Power grid. M1 and M2 followpins, M5 and M6 straps over cells and macros at a
 5.4 um pitch, M7 straps at 21.6 um, and M8 and M9 straps at 21.6 um that carry
-the block's supply pins. Signals use M1 to M7. Taps stand at most 25 um
-apart, against the kit's 30 um.
+the block's supply pins. Over the 128x64 SRAMs the M7 straps run at the M6
+pitch, and over the banks M5 meets M8 through via stacks where M8 crosses.
+After routing, the finish stage adds VDD straps on M8 over each SRAM where
+its M7 straps or via stacks are more than 5 um from a VDD crossing, clear of
+the signal wires on M6 and M7. Signals use M1 to M7. Taps stand at most
+25 um apart, against the kit's 30 um.
 
 Clocking
 --------
@@ -446,7 +450,8 @@ back end. Its tree is a trunk from the pin to the centre of the sinks, an
 H-tree from there to equal-delay taps over the lane, east and north bands,
 and leaf trees below the taps, each starting with the same head cell (its
 clock gate, or a matched buffer on ungated leaves). The SRAM clock pins join
-the register tree rather than a separate macro tree. The budget at SS is
+the register tree rather than a separate macro tree, each through a buffer of
+its own at the depth of a leaf buffer. The budget at SS is
 200 ps from the pin to every tap and 150 ps of leaf, so insertion stays at or
 under 350 ps and skew at or under 80 ps, SRAM clock pins included. Registers
 on port paths sit within 30 ps of the mean arrival.

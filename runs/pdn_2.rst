@@ -46,3 +46,40 @@ to 5 (counted on the floorplan database).
 The drop after this change is measured by the next sign-off run; an own
 estimate with OpenROAD's analyzer modelled each macro as one node and gave
 no usable figure, so none is given here.
+
+M8 straps over the SRAMs
+------------------------
+
+With the M7 straps, sign-off run 4 read 2.097% (14.7 mV) on VDD at
+``buffer[1]``, whose M7 straps still met M8 at one VDD strap only, 10 um
+from their far end. ``flow/finish_straps.tcl``, run by the finish stage,
+adds a VDD strap on M8 over each SRAM wherever its risers (M7 straps over a
+128x64 SRAM, M5-to-M8 via stacks over a bank) are more than 5 um from a VDD
+crossing, joined to them and to the nearby M9 straps with the grid's own vias.
+Trials on the layout of run 4, with ``signoff run --only
+ir,drc,grid,routing,lvs``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Straps
+     - VDD drop
+     - Routing and LVS
+   * - ir-1
+     - over the 128x64 SRAMs only (6)
+     - 2.032%, 14.2 mV at the lane 1 bank
+     - pass
+   * - ir-2
+     - also over the banks, every place (18)
+     - pass
+     - fail: 24 M6 shorts between new via stacks and stream and read-data wires
+   * - ir-3
+     - as ir-2, but a bank stack only where no M6 or M7 signal wire lies
+       within 0.35 um, the strap moved by up to six M6 pitches to find room (12)
+     - pass: 1.89%, 13.2 mV at the worst point
+     - pass, and DRC pass (52 of 260 windows)
+
+Over the banks M6 carries the stream and read-data wires, so the stacks
+must keep clear of them; the script reads the routed wires segment by
+segment and skips a stack that would touch one.
