@@ -7,11 +7,11 @@ peel_cfo,core_area_um2,23830
 peel_cfo,die_area_um2,25219.4
 peel_cfo,excepted_endpoints,1012
 peel_cfo,exceptions,10
-peel_cfo,hold_slack_ns,0.004207
+peel_cfo,hold_slack_ns,0.004206
 peel_cfo,max_delays_ns,10.9042
 peel_cfo,period_ns,0.9042
 peel_cfo,power_mw,71.5447
-peel_cfo,setup_slack_ns,0.098481
+peel_cfo,setup_slack_ns,0.098368
 peel_cfo,synth_cells,54284
 peel_cfo,timed_endpoints,51121
 peel_cfo,wire_length_um,241141

@@ -1,5 +1,5 @@
-Sign-off runs 3 and 4: the frozen RTL
-=====================================
+Sign-off runs 3 to 5: the frozen RTL
+====================================
 
 Both runs are whole ``signoff run signoff/peel_cfo.toml -j 10 --record`` runs
 on the flow of the frozen RTL (place-4, cts-3, route-4, then the ECO stage
@@ -60,3 +60,10 @@ The remaining drop sits at the zoom buffers, whose macro-grid M7 straps meet
 M8 at one VDD strap only, 10 um from their far end. The DRC deck sampled 52
 of 260 windows in both runs, so the other windows were not checked, and it
 did not judge 25,327 markers in 16 rules that stock ASAP7 blocks break too.
+
+Run 5 ran on the same flow with the M8 supply straps of the finish stage
+(``pdn_2.rst``, commit a632893) and an empty pending list. Its verdict was
+SIGNOFF PASS: 28 checks passed, the static drop was 1.89% (13.2 mV), setup
+slack 98.4 ps and hold slack 4.2 ps. ``make check_clock``, ``make scan``,
+``make vt_mix``, ``make xprop``, ``make latency`` and ``make check_floorplan``
+passed on its layout, with the clock figures of run 4.

@@ -14,30 +14,29 @@ eight SRAM macros.
 
 ## Targets and results
 
-Figures are from sign-off run 4 (`runs/signoff_2.rst`) and the project's own
-checks on the same layout, built by the flow of commit 0921d9d from the
-frozen RTL. The block is not signed off: the static IR drop on VDD misses its
-limit.
+Figures are from sign-off run 5 (`runs/signoff_2.rst`), which ended in
+SIGNOFF PASS, and the project's own checks on the same layout, built by the
+flow of commit a632893 from the frozen RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, every mode and corner | WNS >= 0 | +98.5 ps | sign-off run 4 |
-| Hold, every mode and corner | WNS >= 0 | +4.2 ps | sign-off run 4 |
-| Clock checks (port skew, clock-pin slew) | per the limits | pass | sign-off run 4 |
+| Setup, every mode and corner | WNS >= 0 | +98.4 ps | sign-off run 5 |
+| Hold, every mode and corner | WNS >= 0 | +4.2 ps | sign-off run 5 |
+| Clock checks (port skew, clock-pin slew) | per the limits | pass | sign-off run 5 |
 | `core_clk` insertion at SS | <= 350 ps | 324.4 ps (SRAM clock pins included) | `make check_clock` |
 | `core_clk` skew | <= 80 ps at every corner | 78.4 ps SS, 59.0 TT, 47.5 FF | `make check_clock` |
-| Static IR drop | <= 2% per rail | 2.097% VDD (open), VSS passes | sign-off run 4 |
-| DRC, LVS, routing | no marker | pass (DRC on 52 of 260 windows) | sign-off run 4 |
-| Throughput | <= 576 cycles per candidate | 550.48 | sign-off run 4, bench run `workload` |
+| Static IR drop | <= 2% per rail | 1.89% (13.2 mV) worst rail | sign-off run 5 |
+| DRC, LVS, routing | no marker | pass (DRC on 52 of 260 windows) | sign-off run 5 |
+| Throughput | <= 576 cycles per candidate | 550.48 | sign-off run 5, bench run `workload` |
 | Mixer latency | <= 21 cycles | 20 | `make latency` |
 | Outline | 1.6:1 at 52% | core 195.264 x 122.040 um, die 199.584 x 126.360 um | `runs/outline.rst`, `make check_floorplan` |
-| Cells | about 50,000 planned, 100,000 ceiling | 54,284 synthesized, 57,085 placed | sign-off run 4, run place-4 |
+| Cells | about 50,000 planned, 100,000 ceiling | 54,284 synthesized, 57,085 placed | sign-off run 5, run place-4 |
 | SLVT share | <= 35% of cells | 0.8% (536 of 64,753) | `make vt_mix` |
 | Sliced registers on their sites | within 1 um | all, fixed at their sites | `make check_floorplan` |
 | Scan chains | shift through every chain | 8 of 8 | `make scan` |
-| Power | | 71.5 mW (workload, TT) | sign-off run 4 |
-| Coverage | 90% lines and branches | pass | sign-off run 4 |
-| Mutants | 85% of 30, 70% of 20 | pass | sign-off run 4 |
+| Power | | 71.5 mW (workload, TT) | sign-off run 5 |
+| Coverage | 90% lines and branches | pass | sign-off run 5 |
+| Mutants | 85% of 30, 70% of 20 | pass | sign-off run 5 |
 
 ## Status
 
@@ -46,19 +45,14 @@ The RTL is frozen, and its outline is fixed (`runs/outline.rst`).
 Closed: the specification, the reference model and its check, the RTL at
 four lanes, the self-checking testbench, coverage and mutants, the
 constraints of both modes, and the flow from synthesis to GDS with its ECO
-stage (`make eco`) and the hand-off views (`make views`). Sign-off run 4
-passes every check but the static IR drop: timing in both modes at every
-corner, clocks, routing, DRC, LVS, equivalence, the RTL comparison, gate-level
-simulation, crossings, structure and power. The project's clock, scan, Vt,
-floorplan, four-state and latency checks pass. CI (`make test`) runs the
-testbench, mutants, coverage, the model's check, the four-state and latency
-checks, the flow through placement with `signoff run --early`, and the
-floorplan and scan checks.
+stage (`make eco`) and the hand-off views (`make views`). Sign-off run 5
+passes every check (SIGNOFF PASS, pending list empty), and the project's
+clock, scan, Vt, floorplan, four-state and latency checks pass on the same
+layout. CI (`make test`) runs the testbench, mutants, coverage, the model's
+check, the four-state and latency checks, the flow through placement with
+`signoff run --early`, and the floorplan and scan checks.
 
 Open:
-- Static IR drop on VDD is 2.097% (14.7 mV) at a zoom buffer SRAM against 2%
-  (`signoff/pending`, `runs/pdn_2.rst`). The M7 straps over the 128x64 SRAMs
-  took it down from 2.62%.
 - The DRC deck ran on 52 of the die's 260 windows; the others were not
   checked.
 - Route-4 took 5,621 hold buffers after global route at a 20 ps margin, most
