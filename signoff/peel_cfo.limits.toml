@@ -96,3 +96,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_candidate_cycles"
 max = 576
+
+# OUTLINE: fixed at RTL freeze, a 1.6:1 core at 52% utilization
+# (core 195.264 x 122.040 um, die 199.584 x 126.360 um)
+[[goal]]
+figure = "die_area_um2"
+max = 25220
