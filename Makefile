@@ -3,7 +3,7 @@ include flow/config.mk
 OPENROAD = openroad -no_init -exit
 STAGE_TCL = flow/settings.tcl flow/libraries.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn place cts route eco finish slice_map check_floorplan early model cases bench xprop latency scan check_clock views test test_bench test_mutants_coverage test_model test_xprop test_latency test_place test_early test_check_floorplan test_scan paths picture vt_mix signoff clean
+.PHONY: all synth floorplan pdn place cts route eco finish slice_map check_floorplan early model cases bench xprop latency scan check_clock views test test_bench test_mutants_coverage test_model test_xprop test_latency test_place test_early test_check_floorplan test_scan paths picture vt_mix signoff clean FORCE check_slices gates test_gates
 .DELETE_ON_ERROR:
 
 all: place
@@ -21,35 +21,87 @@ finish: $(BUILD)/7_finish.odb
 $(BUILD):
 	mkdir -p $@
 
-$(BUILD)/1_synth.v: $(RTL_FILES) flow/1_synth.tcl flow/config.mk | $(BUILD)
+# STAMPS
+# Stages rerun on a change of content, not of file dates, so that a new
+# checkout over a kept build reruns nothing. Each result has a stamp
+# (2_floorplan.odb.inputs) that holds the hashes of the stage's inputs and the
+# values of the variables below. Its rule runs every time but rewrites the
+# stamp only when that content changes, and the result depends on the stamp
+# alone. A record (2_floorplan.odb.sha256) holds the hash of a result and
+# carries its date. The next stage hashes the record in place of the
+# database, so a rebuild that gives the same database stops there.
+#
+# THREADS is left out because it sets how a stage runs, not what it builds,
+# and a check run with another thread count must not rebuild the flow. Tool
+# versions and the recipes in this file are not stamped either.
+export STAMP_VARIABLES = DESIGN LANES DONT_USE CLOCK_PERIOD_PS TIE_HIGH TIE_LOW SYNTH_BUFFER
+
+$(BUILD)/%.inputs: FORCE
+	+@bash scripts/stamp.sh $@ $(filter-out FORCE,$^)
+
+# A dry run reaches a record before its database exists, and a missing
+# database is left to the next stage, which fails on reading it.
+$(BUILD)/%.sha256: $(BUILD)/%
+	+@if [ -e $< ]; then sha256sum $< > $@ && touch -r $< $@; fi
+
+# A dry run (make -n) lists the stages whose own inputs changed. The stages
+# after them follow only if their results change, which is known only once
+# they have run.
+#
+# A build kept from before the stamps has none, so every stage would run once
+# more. When it is known to match the working tree, make -t finish writes the
+# stamps and records and marks the databases current (make -t finish views
+# when the views are kept as well).
+
+# STAGE INPUTS
+KIT_FILES = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MACRO_LIBS) $(LIBS_SS) $(LIBS_FF) \
+            $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+TIMING_FILES = flow/timing.tcl $(SDC_FUNC) constraints/common.tcl /opt/signoff/sdc.tcl
+
+$(BUILD)/1_synth.v.inputs: $(RTL_FILES) flow/1_synth.tcl flow/config.mk $(SYNTH_LIBS) $(MACRO_LIBS) $(ABC_SCRIPT)
+$(BUILD)/2_floorplan.odb.inputs: $(BUILD)/1_synth.v.sha256 flow/2_floorplan.tcl flow/scan_replace.tcl $(STAGE_TCL) $(KIT_FILES)
+$(BUILD)/3_pdn.odb.inputs: $(BUILD)/2_floorplan.odb.sha256 flow/3_pdn.tcl $(STAGE_TCL) $(KIT_FILES)
+$(BUILD)/4_place.odb.inputs: $(BUILD)/3_pdn.odb.sha256 flow/4_place.tcl flow/slice_place.tcl flow/slice_map.txt \
+                             flow/scan_stitch.tcl $(TIMING_FILES) $(STAGE_TCL) $(KIT_FILES)
+$(BUILD)/5_cts.odb.inputs: $(BUILD)/4_place.odb.sha256 flow/5_cts.tcl flow/scan_stitch.tcl flow/hold_classes.tcl \
+                           $(TIMING_FILES) $(STAGE_TCL) $(KIT_FILES)
+$(BUILD)/6_route.odb.inputs: $(BUILD)/5_cts.odb.sha256 flow/6_route.tcl flow/hold_classes.tcl $(TIMING_FILES) $(STAGE_TCL) $(KIT_FILES)
+$(BUILD)/6_eco.odb.inputs: $(BUILD)/6_route.odb.sha256 flow/6_eco_extract.tcl flow/6_eco_hold.tcl flow/6_eco.tcl \
+                           $(TIMING_FILES) $(SDC_SHIFT) $(STAGE_TCL) $(KIT_FILES)
+$(BUILD)/7_finish.odb.inputs: $(BUILD)/6_eco.odb.sha256 flow/7_finish.tcl flow/finish_straps.tcl flow/gds.py \
+                              $(TIMING_FILES) $(STAGE_TCL) $(KIT_FILES)
+$(BUILD)/8_views.inputs: $(BUILD)/7_finish.odb.sha256 flow/8_views.tcl $(SDC_FUNC) $(SDC_SHIFT) constraints/common.tcl \
+                         /opt/signoff/sdc.tcl $(STAGE_TCL) $(KIT_FILES) $(LIBS_TT)
+
+# STAGES
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.v.inputs | $(BUILD)
 	yosys -q -c flow/1_synth.tcl -l $(BUILD)/1_synth.log
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/2_floorplan.tcl flow/scan_replace.tcl $(STAGE_TCL)
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.odb.inputs
 	$(OPENROAD) flow/2_floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/2_floorplan.log; false)
 
-$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/3_pdn.tcl $(STAGE_TCL)
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.odb.inputs
 	$(OPENROAD) flow/3_pdn.tcl > $(BUILD)/3_pdn.log 2>&1 || (tail -20 $(BUILD)/3_pdn.log; false)
 
-$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/4_place.tcl flow/slice_place.tcl flow/slice_map.txt flow/scan_stitch.tcl \
-                      $(SDC_FUNC) constraints/common.tcl flow/timing.tcl $(STAGE_TCL)
+$(BUILD)/4_place.odb: $(BUILD)/4_place.odb.inputs
 	$(OPENROAD) flow/4_place.tcl > $(BUILD)/4_place.log 2>&1 || (tail -20 $(BUILD)/4_place.log; false)
 
-$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/5_cts.tcl flow/timing.tcl $(STAGE_TCL)
+$(BUILD)/5_cts.odb: $(BUILD)/5_cts.odb.inputs
 	$(OPENROAD) flow/5_cts.tcl > $(BUILD)/5_cts.log 2>&1 || (tail -20 $(BUILD)/5_cts.log; false)
 
-$(BUILD)/6_route.odb: $(BUILD)/5_cts.odb flow/6_route.tcl flow/timing.tcl $(STAGE_TCL)
+$(BUILD)/6_route.odb: $(BUILD)/6_route.odb.inputs
 	$(OPENROAD) flow/6_route.tcl > $(BUILD)/6_route.log 2>&1 || (tail -20 $(BUILD)/6_route.log; false)
 
 # Extraction of the routing, SRAM clock buffers and hold repair in the
 # functional mode, hold repair in the shift mode, and routing again when
 # anything changed.
-$(BUILD)/6_eco.odb: $(BUILD)/6_route.odb flow/6_eco_extract.tcl flow/6_eco_hold.tcl flow/6_eco.tcl flow/timing.tcl $(SDC_SHIFT) $(STAGE_TCL)
+$(BUILD)/6_eco.odb: $(BUILD)/6_eco.odb.inputs
 	$(OPENROAD) flow/6_eco_extract.tcl > $(BUILD)/6_eco_extract.log 2>&1 || (tail -20 $(BUILD)/6_eco_extract.log; false)
 	ECO_MODE=func $(OPENROAD) flow/6_eco_hold.tcl > $(BUILD)/6_eco_func.log 2>&1 || (tail -20 $(BUILD)/6_eco_func.log; false)
 	ECO_MODE=shift $(OPENROAD) flow/6_eco_hold.tcl > $(BUILD)/6_eco_shift.log 2>&1 || (tail -20 $(BUILD)/6_eco_shift.log; false)
 	$(OPENROAD) flow/6_eco.tcl > $(BUILD)/6_eco.log 2>&1 || (tail -20 $(BUILD)/6_eco.log; false)
 
-$(BUILD)/7_finish.odb: $(BUILD)/6_eco.odb flow/7_finish.tcl flow/finish_straps.tcl flow/timing.tcl $(STAGE_TCL)
+$(BUILD)/7_finish.odb: $(BUILD)/7_finish.odb.inputs
 	$(OPENROAD) flow/7_finish.tcl > $(BUILD)/7_finish.log 2>&1 || (tail -20 $(BUILD)/7_finish.log; false)
 
 # HAND-OFF VIEWS
@@ -74,15 +126,15 @@ $(VIEWS)/$(DESIGN).v: $(BUILD)/7_finish.odb | $(VIEWS)/logs
 $(VIEWS)/$(DESIGN).spef: $(BUILD)/7_finish.odb | $(VIEWS)/logs
 	cp $(BUILD)/7_finish.spef $@
 
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/7_finish.odb flow/8_views.tcl $(STAGE_TCL) | $(VIEWS)/logs
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/8_views.inputs | $(VIEWS)/logs
 	$(OPENROAD) flow/8_views.tcl > $(VIEWS)/logs/lef.log 2>&1 || (tail -20 $(VIEWS)/logs/lef.log; false)
 
 $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_TT.lib $(VIEWS)/$(DESIGN)_FF.lib: $(VIEWS)/$(DESIGN)_%.lib: \
-    $(BUILD)/7_finish.odb flow/8_views.tcl $(SDC_FUNC) constraints/common.tcl $(STAGE_TCL) | $(VIEWS)/logs
+    $(BUILD)/8_views.inputs | $(VIEWS)/logs
 	VIEW_CORNER=$* $(OPENROAD) flow/8_views.tcl > $(VIEWS)/logs/$*.log 2>&1 || (tail -20 $(VIEWS)/logs/$*.log; false)
 
 $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_%.sdc: \
-    $(BUILD)/7_finish.odb flow/8_views.tcl constraints/%.sdc constraints/common.tcl $(STAGE_TCL) | $(VIEWS)/logs
+    $(BUILD)/8_views.inputs | $(VIEWS)/logs
 	VIEW_MODE=$* $(OPENROAD) flow/8_views.tcl > $(VIEWS)/logs/$*.log 2>&1 || (tail -20 $(VIEWS)/logs/$*.log; false)
 
 # SLICE SITES
@@ -121,14 +173,26 @@ check_clock: SPEF ?= $(BUILD)/7_finish.spef
 check_clock:
 	DATABASE=$(or $(DATABASE),$(BUILD)/7_finish.odb) SPEF=$(SPEF) bash scripts/check_clock.sh
 
-# Scan shift through every chain: make scan DATABASE=build/flow/4_place.odb
+# Scan shift through every chain. Placement stitches the chains and the clock
+# tree stitches them again, each writing its own chain file:
+# make scan DATABASE=build/flow/4_place.odb CHAINS=build/flow/4_place_scan_chains.txt
 scan:
-	DATABASE=$(or $(DATABASE),$(BUILD)/7_finish.odb) CHAINS=$(or $(CHAINS),$(BUILD)/scan_chains.txt) bash scripts/check_scan.sh
+	DATABASE=$(or $(DATABASE),$(BUILD)/7_finish.odb) CHAINS=$(or $(CHAINS),$(BUILD)/5_cts_scan_chains.txt) bash scripts/check_scan.sh
+
+# Sliced registers on their sites in the final layout, after the ECO stage
+# and fill
+check_slices: $(BUILD)/7_finish.odb
+	FINAL_DB=$(BUILD)/7_finish.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_slices.log; \
+	  grep -q "^check_floorplan: PASS" $(BUILD)/check_slices.log
+
+# Clock gates open in reset and in shift, and closed otherwise
+gates:
+	bash scripts/check_clock_gates.sh
 
 # CI
 # Each step runs even when an earlier one fails, and the closing line counts
 # them.
-TEST_STEPS = bench mutants_coverage model xprop latency place early check_floorplan scan
+TEST_STEPS = bench mutants_coverage model xprop latency gates place early check_floorplan scan
 
 test:
 	@passed=0; failed=0; failures=""; \
@@ -147,11 +211,12 @@ test_mutants_coverage:
 test_model: model
 test_xprop: xprop
 test_latency: latency
+test_gates: gates
 test_place: place
 test_early: early
 test_check_floorplan: check_floorplan
 test_scan: $(BUILD)/4_place.odb
-	$(MAKE) --no-print-directory scan DATABASE=$(BUILD)/4_place.odb
+	$(MAKE) --no-print-directory scan DATABASE=$(BUILD)/4_place.odb CHAINS=$(BUILD)/4_place_scan_chains.txt
 
 clean:
 	rm -rf $(BUILD)
@@ -172,9 +237,11 @@ vt_mix:
 # SIGN-OFF
 # The whole flow from a clean checkout, the sign-off command on the final
 # layout, and the project's own checks of what it doesn't measure.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/7_finish.odb
-	signoff run signoff/peel_cfo.toml -j 10 --out build/signoff/peel_cfo; \
+	signoff run signoff/peel_cfo.toml -j 10 $(SIGNOFF_FLAGS) --out build/signoff/peel_cfo; \
 	  status=$$?; \
-	  $(MAKE) --no-print-directory xprop latency check_floorplan scan check_clock views || status=1; \
+	  $(MAKE) -k --no-print-directory xprop latency gates check_floorplan check_slices scan check_clock views || status=1; \
 	  $(MAKE) --no-print-directory vt_mix DATABASE=$(BUILD)/7_finish.odb || status=1; \
 	  exit $$status

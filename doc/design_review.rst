@@ -5,10 +5,15 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below is a case that fails on the plan
 as first written, with its severity, the fix now in the specification, and the
 test or run that covers it. A second reading of the plan added S1 to S3.
-The bench runs, the latency check, the floorplan check and the trial
-synthesis have run and pass. The covers that name sign-off checks or
-gate-level simulation have not run yet, since no whole sign-off run has been
-made.
+
+Each cover names the run in which it passed, or says that it has not run.
+Sign-off run 5 is the whole sign-off of the frozen RTL and its layout, and
+ended in SIGNOFF PASS with 28 checks passed. It ran every bench run on the
+RTL and, as gate-level simulation, on the synthesized and the final netlist
+from random starts. It also ran coverage, mutants, timing of both modes at
+every corner, crossings and the clock checks. The project's latency,
+floorplan and clock checks passed on the same RTL and layout. Trial synthesis
+has its own runs, trial-l4 and trial-l2.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +31,8 @@ made.
      - Cycle 0 is the edge that loads the bank address. The half select sits
        before the read register, and the transport register also does the
        quadrant pre-rotation: 20 cycles, one spare.
-     - latency check; bench run ``workload`` (bit-exact results depend on the
+     - latency check (20 cycles) on the RTL of sign-off run 5; bench run
+       ``workload`` in sign-off run 5 (bit-exact results depend on the
        schedule)
    * - R2
      - The fine-bin engine runs one slot behind the lanes, so a pass is 129
@@ -34,7 +40,8 @@ made.
      - serious
      - A 32-cycle slot gap (544 cycles at four lanes) and ``candidate_cycles``
        counted as the pass's cycles over its candidates, fill included.
-     - ``FIGURE candidate_cycles`` of run ``workload`` against the goal of 576
+     - ``FIGURE candidate_cycles`` of run ``workload`` against the goal of
+       576: 550.48 in sign-off run 5
    * - R3
      - Eight bins at -4 to +3 eighths miss the outer neighbour of an edge peak
        for a quarter of all tones, and equal magnitudes make the
@@ -43,28 +50,38 @@ made.
      - A side bit moves the window to -5..+2 or -2..+5 eighths, the peak is
        picked among the six interior bins, and a denominator that is not
        positive gives no peak.
-     - runs ``tones`` (plus and minus 0.45 of a bin, and the edge case) and ``zero_capture``
+     - runs ``tones`` (plus and minus 0.45 of a bin, and the edge case) and
+       ``zero_capture``, on the RTL and both netlists in sign-off run 5
    * - R4
      - With one candidate, one frequency or no weight the solve divides 0 by 0,
        and the result corrects every second-pass NCO word.
      - serious
      - No weight gives no fit and skips pass 2. A determinant below S0 * S0
        fits the offset alone.
-     - runs ``few_peaks`` (0, 1 and 2 peaks) and ``zero_capture``
+     - runs ``few_peaks`` (0, 1 and 2 peaks) and ``zero_capture``, on the
+       RTL and both netlists in sign-off run 5
    * - R5
      - A unit whose clock gate is off at the reset edge keeps stale valid bits
        and counters.
      - serious
      - Every clock gate is enabled while its domain's reset is asserted.
-     - runs ``idle_regression`` and ``both_resets`` (random start); gate-level
-       simulation from random states
+     - runs ``idle_regression`` and ``both_resets`` (random start), and
+       gate-level simulation from random states, in sign-off run 5. These
+       runs cannot see the reset term of a gate, because each gate is also
+       on while its unit holds a valid bit or a running count, so sign-off
+       run 5 lists the mutant that drops the term from the regression's gate
+       as a survivor. The clock-gate bench in ``tests/clock_gates/`` checks
+       the rule itself at all nine gates (every ``core_clk`` edge passes
+       while the core reset or ``scan_en`` is high). It is not part of a
+       recorded run.
    * - R6
      - ``scan_en`` held by case analysis in both modes leaves its transitions
        untimed, and sign-off fails an enable that is constant in every mode.
      - serious
      - In ``shift`` only ``test_mode`` is set by case analysis, and
        ``scan_en`` is a timed input.
-     - sign-off timing in mode ``shift``
+     - sign-off timing in mode ``shift`` at both corners, passed in sign-off
+       run 5
    * - R7
      - A core reset while the ring captures status clears the held data inside
        the capture window, and a short reset can leave a stale acknowledge
@@ -73,27 +90,29 @@ made.
      - Four-phase handshake, held data without reset loaded only while request
        and acknowledge are low, each reset carried to the far side, and a
        minimum reset of 48 ns.
-     - runs ``core_reset``, ``ring_reset`` and ``both_resets``; sign-off
-       crossings
+     - runs ``core_reset``, ``ring_reset`` and ``both_resets``, and the
+       crossings check, in sign-off run 5
    * - R8
      - A trunk that runs east from the northwest pin and drops spines on its
        way gives about 165 ps of skew against 80.
      - serious
      - An unbranched trunk to the centre of the sinks, then a balanced H-tree
        with matched short branches and one head cell on every leaf.
-     - insertion and skew check after clock tree synthesis; sign-off clocks
+     - insertion and skew check on the layout of sign-off run 5 (324.4 ps,
+       78.4 ps skew at SS), and the clocks check of sign-off run 5
    * - R9
      - Two lanes give about 1,056 cycles per candidate against the locked 576,
        and the lane row no longer fits the smaller outline.
      - serious
      - With two lanes the goal takes the sheet's own figure for two lanes,
        1,088, and the floorplan is drawn again and reviewed before RTL freeze.
-     - trial synthesis record in ``runs/``
+     - trial synthesis runs trial-l4 and trial-l2. The RTL stays at four
+       lanes, so the two-lane case has not been built.
    * - R10
      - A 129th peak before the start wraps the table pointer onto entry 0.
      - minor
      - ``peak_ready`` handling at the 128-entry limit (now as in S2).
-     - run ``overflow``
+     - run ``overflow`` in sign-off run 5
    * - R11
      - Over the bank columns only M6 runs east-west, and the bands overfill
        the estimated core.
@@ -101,13 +120,15 @@ made.
      - M6 tracks over the banks kept free of straps, ``s_axis_`` pins on M6
        with their registers in the channel, band sizes derived from the
        outline and a fit check.
-     - global-route congestion at placement; floorplan check
+     - global-route overflow 0 in run place-4; the floorplan check on the
+       layout of sign-off run 5 and that run's routing check
    * - R12
      - The locked cell ceiling of 100,000 admits 150,000 logic cells.
      - minor
      - None. Synthesis settings alone move the count by half, and trial
        synthesis measures placed instances against the 50,000 estimate.
-     - trial synthesis record in ``runs/``
+     - trial synthesis run trial-l4 (53,955 placed cells); 54,284
+       synthesized cells in sign-off run 5
    * - S1
      - After two passes the retune word may carry only the error left after
        the first correction, so the reference clock stays off by the whole
@@ -116,13 +137,14 @@ made.
      - Second-pass residuals are taken against the uncorrected clock, so the
        second solve gives the total error and offset.
      - run ``workload`` (two passes; the model's fit of a known clock error)
+       in sign-off run 5
    * - S2
      - Surplus peaks held at the port after the table fills enter the next
        run's table as its first candidates.
      - serious
      - Outside a run ``peak_ready`` stays high, and surplus peaks are accepted,
        discarded and flagged as overflow.
-     - run ``overflow``
+     - run ``overflow`` in sign-off run 5
    * - S3
      - A beat held at the stream port while ``s_axis_tready`` is low becomes
        the first beat of the next capture, after a gap.
@@ -130,4 +152,4 @@ made.
      - ``s_axis_tready`` is high outside a capture (except in reset), those
        beats are discarded, and a capture stores the beats accepted after its
        command.
-     - run ``stream``
+     - run ``stream`` in sign-off run 5

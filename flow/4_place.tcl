@@ -18,6 +18,8 @@ source flow/slice_place.tcl
 global_placement -timing_driven -density $place_density
 
 # SCAN
+set scan_order serpentine
+set scan_chain_file 4_place_scan_chains.txt
 source flow/scan_stitch.tcl
 
 # REPAIR

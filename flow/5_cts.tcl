@@ -170,18 +170,54 @@ foreach gate $gates {
   move_load [$gate findITerm CLK] [dict get $taps [cell_of [um $x] [um $y]]]
   lappend heads [[$gate findITerm GCLK] getNet]
 }
+
+# Ungated registers that capture a core_clk input port get heads of their
+# own, which the balance keeps ahead of the other leaves. The ports' hold
+# budget counts from the registers' mean clock arrival, and a late capture
+# clock would cost hold buffers on every such input.
+# They are found forward from the ports through combinational cells.
+set port_flops [dict create]
+set front {}
+foreach bterm [$block getBTerms] {
+  foreach pattern $cts_port_inputs {
+    if {[string match $pattern [$bterm getName]]} { lappend front [$bterm getNet] }
+  }
+}
+set seen [dict create]
+while {[llength $front]} {
+  set net [lindex $front 0]
+  set front [lrange $front 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[dict exists $seen [$inst getName]] || [$master isBlock]} continue
+    dict set seen [$inst getName] 1
+    if {[$master findMTerm CLK] ne "NULL"} {
+      if {[[$iterm getMTerm] getName] eq "D"} { dict set port_flops $inst 1 }
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend front [$output getNet] }
+    }
+  }
+}
 set groups [dict create]
 foreach flop $flops {
   lassign [$flop getLocation] x y
-  dict lappend groups [cell_of [um $x] [um $y]] $flop
+  set kind [expr {[dict exists $port_flops $flop] ? "port" : "head"}]
+  dict lappend groups "$kind [cell_of [um $x] [um $y]]" $flop
 }
-dict for {cell members} $groups {
+set port_heads {}
+dict for {key members} $groups {
+  lassign $key kind column row
   lassign [centroid $members] x y
-  set head [clock_buffer $cts_head_buffer clock_head_[join $cell _] [dict get $taps $cell] $x $y]
+  set head [clock_buffer $cts_head_buffer clock_${kind}_${column}_$row [dict get $taps "$column $row"] $x $y]
   foreach flop $members { move_load [$flop findITerm CLK] $head }
   lappend heads $head
+  if {$kind eq "port"} { lappend port_heads [$head getName] }
 }
-puts "clock heads: [llength $gates] clock gates and [dict size $groups] head buffers"
+puts "clock heads: [llength $gates] clock gates and [dict size $groups] head buffers, [llength $port_heads] for port registers"
 
 # LEAF TREES
 # Clock wires are estimated on M5, not at the platform's mean resistance.
@@ -254,9 +290,11 @@ foreach head $heads {
 puts "clock tree: $moved registers moved to a nearer leaf"
 
 # SRAM CLOCK PINS
-# Each joins the clock buffer nearest to it on the tree of its old net: an
-# ungated head's tree for core_clk, the table gate's tree for the table. That
-# buffer takes the strongest size, for the SRAM pin and its longer wire.
+# Each SRAM gets a clock buffer of its own, fed from the head of the leaf tree
+# nearest to it among those of its old net (an ungated head for core_clk, the
+# table gate for the table), and the balance below delays it to its target.
+# An SRAM clock pin loads a leaf with about 20 fF, which broke the clock slew
+# limit at TT.
 proc tree_root {net} {
   global head_names
   while {![dict exists $head_names [$net getName]]} {
@@ -272,6 +310,7 @@ proc tree_root {net} {
 
 set head_names [dict create]
 foreach net $heads { dict set head_names [$net getName] 1 }
+set sram_buffers {}
 foreach entry $srams {
   lassign $entry pin old_net
   set wanted [expr {[$old_net getName] eq "core_clk" ? "clock_head_*" : [$old_net getName]}]
@@ -284,14 +323,18 @@ foreach entry $srams {
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$distance < $best_distance} {
-      set best [[$inst findITerm Y] getNet]
+      set best $inst
       set best_distance $distance
     }
   }
   if {$best eq ""} { error "clock tree: no leaf for [[$pin getInst] getName]" }
-  $pin connect $best
-  [driver_of $best] swapMaster [$db findMaster $cts_sram_leaf_buffer]
-  puts [format "clock tree: [[$pin getInst] getName] on [$best getName], %.1f um away" [um $best_distance]]
+  set head [$block findNet [tree_root [[$best findITerm Y] getNet]]]
+  lassign [[driver_of $head] getLocation] x y
+  set name clock_sram_[llength $sram_buffers]
+  set net [clock_buffer $cts_sram_buffer $name $head [um $x] [um $y]]
+  $pin connect $net
+  lappend sram_buffers [$block findInst $name]
+  puts [format "clock tree: [[$pin getInst] getName] on $name from [$head getName], nearest leaf %.1f um away" [um $best_distance]]
 }
 
 # TIMING AFTER THE TREE
@@ -357,13 +400,19 @@ proc leaf_means {} {
 # The first pass gives each leaf the delay buffers that its lead over the
 # latest leaf calls for, and later passes add one where a full delay cell is
 # still missing. The latest leaf is never delayed, so no pass chases another.
+# Port leaves aim cts_port_advance ahead of the latest of the others. A delay
+# cell ahead of a single leaf buffer takes more than the step: balancing
+# leaf by leaf moved the latest leaf later (runs cts-L and cts-M).
 set added 0
 for {set pass 0} {$pass < $cts_balance_passes} {incr pass} {
   set means [leaf_means]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set latest [tcl::mathfunc::max {*}[dict values [dict filter $means script {head mean} {
+    expr {$head ni $port_heads}
+  }]]]
   set early 0
   dict for {head mean} $means {
-    set lead [expr {($latest - $mean) / $cts_delay_step}]
+    set target [expr {$head in $port_heads ? $latest - $cts_port_advance : $latest}]
+    set lead [expr {($target - $mean) / $cts_delay_step}]
     set count [expr {$pass == 0 ? round($lead) : ($lead >= 1.0 ? 1 : 0)}]
     if {$count < 1} continue
     set driver ""
@@ -383,13 +432,70 @@ for {set pass 0} {$pass < $cts_balance_passes} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# SRAM BALANCE
+# The SRAMs ask 50 ps of hold at their inputs, so their clocks aim
+# cts_sram_advance ahead of the registers' mean, inside the registers' spread.
+# An SRAM clock that is early by a delay step or more gets delay cells ahead
+# of its buffer.
+proc sram_arrival {buffer} {
+  set pin ""
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set pin $iterm }
+  }
+  set name "[string map {\\ {}} [[$pin getInst] getName]]/clk"
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
+  if {![dict exists $times core_clk SS]} { error "clock balance: no core_clk arrival at $name" }
+  return [expr {[dict get $times core_clk SS] * 1e12}]
+}
+
+for {set pass 0} {$pass < $cts_balance_passes} {incr pass} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    lappend times [expr {[dict get $corners SS] * 1e12}]
+  }
+  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $cts_sram_advance}]
+  set changed 0
+  foreach buffer $sram_buffers {
+    set arrival [sram_arrival $buffer]
+    set lead [expr {($target - $arrival) / $cts_delay_step}]
+    set count [expr {$pass == 0 ? round($lead) : ($lead >= 1.0 ? 1 : 0)}]
+    if {$count < 1} continue
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -load_pins [get_pins "[$buffer getName]/A"] \
+        -buffer_cell $cts_delay_cell -buffer_name clock_delay_$added
+      incr added
+    }
+    incr changed
+    puts [format "clock balance: [$buffer getName] at %.1f ps, target %.1f ps, %d delay cells" $arrival $target $count]
+  }
+  if {!$changed} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach buffer $sram_buffers {
+  puts [format "clock latency after balancing: [$buffer getName] at %.1f ps at SS" [sram_arrival $buffer]]
+}
 report_latency "after balancing"
+
+# SCAN ORDER
+# The chains are stitched again leaf by leaf, from late clocks to early ones,
+# and the links that came out long are buffered.
+set scan_order leaf
+set scan_chain_file 5_cts_scan_chains.txt
+source flow/scan_stitch.tcl
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
 
 # REPAIR
 # Setup may take SLVT where a path needs it; hold buffers stay LVT.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+source flow/hold_classes.tcl
+report_hold_classes $hold_margin $out/5_cts_hold_classes.txt
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

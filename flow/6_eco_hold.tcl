@@ -43,40 +43,6 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { lappend before $inst }
 }
 
-# SRAM CLOCK PINS
-# An SRAM clock pin loads its leaf with about 20 fF, which broke the clock
-# slew limit at TT and made the SRAM the tree's latest sink. In the
-# functional pass each SRAM gets a clock buffer of its own, fed from the
-# net above its leaf buffer, so that it sits as deep in the tree as the
-# registers of that leaf.
-if {$mode eq "func"} {
-  set index 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    set leaf [$pin getNet]
-    set leaf_buffer ""
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
-    }
-    if {$leaf_buffer eq "" || [$leaf_buffer findITerm A] eq "NULL" || [llength [$leaf getITerms]] <= 2} continue
-    set parent [[$leaf_buffer findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_sram_clock_buffer] clock_sram_$index]
-    set output [odb::dbNet_create $block clock_sram_${index}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $output
-    $pin disconnect
-    $pin connect $output
-    lassign [$leaf_buffer getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "eco func: [$inst getName] clocked by clock_sram_$index from [$parent getName]"
-    incr index
-  }
-  global_connect
-}
-
 # REPAIR
 # Hold buffers go in on the extracted delays, LVT only.
 repair_timing -hold -hold_margin $eco_hold_margin

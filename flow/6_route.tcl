@@ -34,6 +34,8 @@ repair_design
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+source flow/hold_classes.tcl
+report_hold_classes $route_hold_margin $out/6_route_hold_classes.txt
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_connect

@@ -45,6 +45,7 @@ set tap_cell TAPCELL_ASAP7_75t_L
 # SCAN
 set scan_chains 8                 ;# chain 0 on ring_clk, 1 to 7 on core_clk
 set async_ports {core_rst_n ring_rst_n}
+set scan_band 6.0                  ;# ps at FF, leaves of one band in the order after the tree
 set scan_flops {
   DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
   DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
@@ -65,7 +66,10 @@ set cts_trunk_step 90.0                      ;# um, most between trunk buffers
 set cts_tap_buffer BUFx16f_ASAP7_75t_SL
 set cts_head_buffer BUFx12f_ASAP7_75t_SL
 set cts_gate_cell ICGx1_ASAP7_75t_SL
-set cts_sram_leaf_buffer BUFx16f_ASAP7_75t_SL
+set cts_sram_buffer BUFx12f_ASAP7_75t_SL
+set cts_sram_advance 15.0                    ;# ps at SS, SRAM clocks ahead of the registers' mean
+set cts_port_inputs {s_axis_tdata* s_axis_tvalid peak_data* peak_valid cand_ready retune_ready}
+set cts_port_advance 25.0                    ;# ps at SS, port leaves ahead of the latest leaf
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_cluster_size 40
 set cts_cluster_diameter 50
@@ -76,7 +80,10 @@ set cts_balance_passes 2
 set hold_margin 10                           ;# ps, after the tree
 
 # ROUTING
-set route_hold_margin 20                     ;# ps, on global-route parasitics
+# Global-route hold slack was up to 7 ps better than extracted on 95% of
+# the endpoints within 40 ps of failing (route-4); the ECO stage repairs the
+# rest on extracted delays.
+set route_hold_margin 7                      ;# ps, on global-route parasitics
 # Fill of both flavours, since an SLVT cell needs SLVT fill beside it.
 set fill_cells {}
 foreach flavour {L SL} {
@@ -87,4 +94,3 @@ foreach flavour {L SL} {
 
 # ECO
 set eco_hold_margin 5                        ;# ps, on extracted delays
-set eco_sram_clock_buffer BUFx12f_ASAP7_75t_SL

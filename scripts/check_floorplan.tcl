@@ -18,6 +18,39 @@ proc box_text {box} {
   return [format "(%.3f %.3f %.3f %.3f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
+# SLICED REGISTERS
+# Each register of the site map within 1 um of its site. With FINAL_DB set,
+# only this is checked, on the final layout after the ECO stage and fill.
+proc slice_sites {block} {
+  set file [open flow/slice_map.txt]
+  set far {}
+  set mapped 0
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name x y
+    incr mapped
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      lappend far "$name missing"
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set distance [expr {hypot([um $ix] - $x, [um $iy] - $y)}]
+    if {$distance > 1.0} { lappend far [format "%s %.2f um off" $name $distance] }
+  }
+  close $file
+  verdict "slice sites" [expr {$mapped > 0 && ![llength $far]}] \
+    [expr {[llength $far] ? "[llength $far] of $mapped registers, first [lindex $far 0]" : "$mapped registers within 1 um of their sites"}]
+}
+
+if {[info exists ::env(FINAL_DB)]} {
+  read_db $::env(FINAL_DB)
+  puts "slice sites of $::env(FINAL_DB)"
+  slice_sites [ord::get_db_block]
+  puts "check_floorplan: [expr {$failures ? "FAIL ($failures)" : "PASS"}]"
+  exit [expr {$failures ? 1 : 0}]
+}
+
 # UTILIZATION
 # Counted on the floorplan database, as the outline was sized: standard
 # cells after the scan swap and macros, over the core.
@@ -311,25 +344,7 @@ verdict "clock gate test" [expr {$gates > 0 && ![llength $loose]}] \
   [expr {[llength $loose] ? "[llength $loose] of $gates gates, first [lindex $loose 0], not on scan_en" : "SE of all $gates clock gates on scan_en"}]
 
 # SLICED REGISTERS
-set file [open flow/slice_map.txt]
-set far {}
-set mapped 0
-foreach line [split [read $file] \n] {
-  if {$line eq "" || [string index $line 0] eq "#"} continue
-  lassign $line name x y
-  incr mapped
-  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  if {$inst eq "NULL"} {
-    lappend far "$name missing"
-    continue
-  }
-  lassign [$inst getLocation] ix iy
-  set distance [expr {hypot([um $ix] - $x, [um $iy] - $y)}]
-  if {$distance > 1.0} { lappend far [format "%s %.2f um off" $name $distance] }
-}
-close $file
-verdict "slice sites" [expr {$mapped > 0 && ![llength $far]}] \
-  [expr {[llength $far] ? "[llength $far] of $mapped registers, first [lindex $far 0]" : "$mapped registers within 1 um of their sites"}]
+slice_sites $block
 
 # CONSTRAINTS
 # Each mode is read in a session of its own: no endpoint may be
@@ -346,7 +361,7 @@ foreach mode {func shift} {
   catch {exec openroad -no_init -exit $script 2>@1} log
   set unmatched [regexp -all -line {not found|matched no|no match} $log]
   set unconstrained 0
-  regexp {(\d+) unconstrained endpoints} $log -> unconstrained
+  regexp {(\d+) unconstrained endpoints?} $log -> unconstrained
   set read [string match "*sdc read: done*" $log]
   set loose [regexp -all -line {^Warning: There (is|are) \d+ } $log]
   verdict "constraints $mode" [expr {$read && !$unmatched && !$unconstrained && !$loose}] \

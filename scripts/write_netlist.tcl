@@ -54,13 +54,17 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-# INVERSIONS
-# SDFH shifts SI into its only output QN, so every flop inverts. Inverters
-# between a QN and the next SI, or ahead of scan_out, are counted by tracing
-# each SI and scan_out back to its source through buffers and inverters.
-proc inverters_behind {net} {
+# INVERSIONS AND ORDER
+# SDFH shifts SI into its only output QN, so every flop inverts. Each SI and
+# scan_out is traced back through buffers and inverters to its source, which
+# gives the inverters between and must be the flop before it in the file, or
+# the scan_in port for a chain's first flop.
+proc trace_back {net} {
   set count 0
   while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list $count [$bterm getName]] }
+    }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
@@ -68,11 +72,11 @@ proc inverters_behind {net} {
     if {$driver eq ""} break
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV|HB)} $master]} break
+    if {![regexp {^(BUF|INV|HB)} $master]} { return [list $count [$inst getName]] }
     if {[string match INV* $master]} { incr count }
     set net [[$inst findITerm A] getNet]
   }
-  return $count
+  return [list $count ""]
 }
 
 set scan_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
@@ -91,17 +95,27 @@ foreach clock $clocks count $counts flops $members {
   }
   if {$clock ni {core_clk ring_clk}} { error "$chain_file: chain $index on unknown clock $clock" }
   set inverters 0
+  set previous "scan_in\[$index\]"
   foreach name $flops {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "$chain_file: chain $index flop $name is not in $database" }
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       error "$chain_file: chain $index flop $name is a [[$inst getMaster] getName]"
     }
-    incr inverters [inverters_behind [[$inst findITerm SI] getNet]]
+    lassign [trace_back [[$inst findITerm SI] getNet]] count source
+    if {$source ne $previous} {
+      error "$chain_file: chain $index flop $name shifts from '$source' in $database, not from $previous"
+    }
+    incr inverters $count
+    set previous $name
   }
   set port_net [$block findNet "scan_out\[$index\]"]
   if {$port_net eq "NULL"} { error "$database has no scan_out\[$index\]" }
-  incr inverters [inverters_behind $port_net]
+  lassign [trace_back $port_net] count source
+  if {$source ne $previous} {
+    error "$chain_file: scan_out\[$index\] shifts from '$source' in $database, not from $previous"
+  }
+  incr inverters $count
   set parity [expr {([llength $flops] + $inverters) % 2}]
   lappend lengths [llength $flops]
   lappend inverted $parity

@@ -1,0 +1,87 @@
+package peel_gate_check_pkg;
+
+  localparam int MAX_GATES = 16;
+
+  int registered = 0;
+  int failures = 0;
+  string names [MAX_GATES];
+  int reset_edges [MAX_GATES];
+  int scan_edges [MAX_GATES];
+  int work_edges [MAX_GATES];
+  int held_edges [MAX_GATES];
+
+  function automatic int register(input string name);
+    int number;
+    number = registered;
+    if (number < MAX_GATES) begin
+      names[number] = name;
+    end
+    registered++;
+    return number;
+  endfunction
+
+endpackage
+
+module peel_gate_check (
+  input logic clk,
+  input logic rst,
+  input logic scan_en,
+  input logic enable,                   // the wrapper's enable pin
+  input logic gated_clk
+);
+
+  import peel_gate_check_pkg::*;
+
+  int index;
+  logic armed = 1'b0;
+  logic reset_before;
+  logic scan_before;
+  logic enable_before;
+  logic passed = 1'b0;
+
+  initial begin
+    index = register($sformatf("%m"));
+  end
+
+  // The terms are taken before the edge, where the gate's latch closes.
+  always @(posedge clk) begin
+    armed <= 1'b1;
+    reset_before <= rst;
+    scan_before <= scan_en;
+    enable_before <= enable;
+  end
+
+  always @(posedge gated_clk) begin
+    passed = 1'b1;
+  end
+
+  always @(negedge clk) begin
+    if (armed && index < MAX_GATES) begin
+      if ((reset_before || scan_before) && !passed) begin
+        failures++;
+        if (failures <= 20) begin
+          $display("GATES FAIL %0.3f ns %s: edge held while %s", $realtime, names[index],
+                   reset_before ? "the reset was asserted" : "scan_en was high");
+        end
+      end
+      if (!(reset_before || scan_before || enable_before) && passed) begin
+        failures++;
+        if (failures <= 20) begin
+          $display("GATES FAIL %0.3f ns %s: edge passed with the enable, the reset and scan_en low", $realtime,
+                   names[index]);
+        end
+      end
+      if (reset_before) begin
+        reset_edges[index]++;
+      end else if (scan_before) begin
+        scan_edges[index]++;
+      end else if (enable_before) begin
+        work_edges[index]++;
+      end else begin
+        held_edges[index]++;
+      end
+    end
+    passed = 1'b0;
+  end
+
+endmodule
