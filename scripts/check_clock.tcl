@@ -1,8 +1,23 @@
 # Usage: CORNER=SS|TT|FF DATABASE=... SPEF=... openroad -no_init -exit scripts/check_clock.tcl
 # An empty SPEF estimates the parasitics from placement instead.
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/flow/7_finish.odb"}]
+
+# EXTRACTION
+# With EXTRACT set, the session only extracts the database as the finish
+# stage does, into that file, for check_clock.sh to compare with the SPEF.
+if {[info exists ::env(EXTRACT)]} {
+  if {![info exists ::env(PLATFORM_DIR)]} { error "check_clock: PLATFORM_DIR is not set; run through make" }
+  if {![file readable $database]} { error "check_clock: $database not found" }
+  read_db $database
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(EXTRACT)
+  puts "check_clock: $database extracted into $::env(EXTRACT)"
+  exit
+}
+
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 if {$corner ni {SS TT FF}} { error "check_clock: CORNER must be SS, TT or FF, not '$corner'" }
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/flow/7_finish.odb"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "build/flow/7_finish.spef"}]
 foreach name [list LIBS_$corner MACRO_LIBS SDC_FUNC PLATFORM_DIR] {
   if {![info exists ::env($name)]} { error "check_clock: $name is not set; run through make" }

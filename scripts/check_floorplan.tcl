@@ -84,25 +84,53 @@ verdict outline [expr {[$core xMin] == [$floorplan_core xMin] && [$core yMin] ==
 
 # MACROS
 # Each group: count, inside the core, on the manufacturing grid, fixed, no
-# overlap, no 90 degree turn, and the orientation and edge of the plan.
+# overlap, no 90 degree turn, and the site and orientation of the plan.
+# The sites are worked out again from the settings, on a core taken
+# core_margin inside the die, so that a wrong floorplan database cannot set
+# its own reference. A site is the lower-left corner of the macro's box and
+# is held to one step of the manufacturing grid.
 set grid [[ord::get_db_tech] getManufacturingGrid]
-set expected {
-  bank  {MY R0 MY R0}
-  zoom  {R0 MY}
-  table {R0 MY}
-}
+set die [$block getDieArea]
+set core_x0 [expr {[um [$die xMin]] + $core_margin}]
+set core_y0 [expr {[um [$die yMin]] + $core_margin}]
+set core_x1 [expr {[um [$die xMax]] - $core_margin}]
+set core_y1 [expr {[um [$die yMax]] - $core_margin}]
+set core_width [expr {$core_x1 - $core_x0}]
+set east_x [expr {$core_x1 - $east_band * $core_width}]
 set all_macros {}
 foreach {group master patterns count} $macro_groups {
   set names {}
   foreach pattern $patterns {
-    set found {}
+    set found [dict create]
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} { lappend found $inst }
+      if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} { dict set found [$inst getName] $inst }
     }
-    lappend names {*}[lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+    foreach name [lsort -dictionary [dict keys $found]] { lappend names [dict get $found $name] }
   }
   verdict "macros $group" [expr {[llength $names] == $count}] "[llength $names] $master, $count expected"
-  set orients [dict get $expected $group]
+
+  # Sites in name order
+  set lib_master [[ord::get_db] findMaster $master]
+  set width [um [$lib_master getWidth]]
+  set height [um [$lib_master getHeight]]
+  switch $group {
+    bank {
+      set east [expr {$core_x0 + $width + $bank_channel}]
+      set top [expr {$core_y0 + $height + $bank_gap}]
+      set sites [list $core_x0 $top MY  $east $top R0  $core_x0 $core_y0 MY  $east $core_y0 R0]
+    }
+    zoom {
+      set sites [list [expr {$east_x - 2 * $width}] $core_y0 R0  [expr {$east_x - $width}] $core_y0 MY]
+    }
+    table {
+      # Down to the 0.048 um grid on which the SRAM pins meet the M4 tracks
+      set middle [expr {$core_x0 + $core_width / 2}]
+      set top [expr {floor(($core_y1 - $height) / 0.048 + 1e-6) * 0.048}]
+      set sites [list [expr {$middle - $width}] $top R0  $middle $top MY]
+    }
+    default { error "check_floorplan: no site rule for the macro group $group" }
+  }
+
   set index 0
   foreach inst $names {
     set box [$inst getBBox]
@@ -115,17 +143,15 @@ foreach {group master patterns count} $macro_groups {
     if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend problems "off the manufacturing grid" }
     if {![$inst isFixed]} { lappend problems "not fixed" }
     if {$orient ni {R0 MX MY R180}} { lappend problems "turned $orient" }
-    if {$orient ne [lindex $orients $index]} { lappend problems "$orient, [lindex $orients $index] planned" }
-    switch $group {
-      bank {
-        if {$index % 2 == 0 && [$box xMin] != [$core xMin]} { lappend problems "not on the west edge" }
-        if {$index >= 2 && [$box yMin] != [$core yMin]} { lappend problems "not on the south edge" }
-      }
-      zoom {
-        if {[$box yMin] != [$core yMin]} { lappend problems "not on the south edge" }
-      }
-      table {
-        if {[$core yMax] - [$box yMax] >= [ord::microns_to_dbu 0.048]} { lappend problems "not on the north edge" }
+    lassign [lrange $sites [expr {3 * $index}] [expr {3 * $index + 2}]] x y planned
+    if {$planned eq ""} {
+      lappend problems "no site planned"
+    } else {
+      if {$orient ne $planned} { lappend problems "$orient, $planned planned" }
+      set dx [expr {[$box xMin] - [ord::microns_to_dbu $x]}]
+      set dy [expr {[$box yMin] - [ord::microns_to_dbu $y]}]
+      if {abs($dx) > $grid || abs($dy) > $grid} {
+        lappend problems [format "moved (%.3f %.3f) um from its site (%.3f %.3f)" [um $dx] [um $dy] $x $y]
       }
     }
     verdict "macro $group $index" [expr {![llength $problems]}] \
