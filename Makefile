@@ -3,7 +3,7 @@ include flow/config.mk
 OPENROAD = openroad -no_init -exit
 STAGE_TCL = flow/settings.tcl flow/libraries.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn place cts route eco finish slice_map check_floorplan early model cases bench xprop latency scan check_clock views test test_bench test_mutants_coverage test_model test_xprop test_latency test_place test_early test_check_floorplan test_scan paths picture vt_mix signoff clean FORCE check_slices gates test_gates
+.PHONY: all synth floorplan pdn place cts route eco finish slice_map check_floorplan early model cases bench xprop latency scan check_clock views test test_bench test_mutants_coverage test_model test_xprop test_latency test_place test_early test_check_floorplan test_scan paths picture vt_mix signoff clean FORCE check_slices gates test_gates check_views
 .DELETE_ON_ERROR:
 
 all: place
@@ -106,11 +106,16 @@ $(BUILD)/7_finish.odb: $(BUILD)/7_finish.odb.inputs
 
 # HAND-OFF VIEWS
 # GDS, netlist and SPEF are the final stage's own. The Liberty views are
-# written one corner a session and the SDC one mode a session.
+# written one corner a session, the early library with the late one, and
+# the SDC one mode a session. The chain file is the one that the final
+# layout was stitched with.
 export VIEWS ?= build/views
+SCAN_CHAINS ?= $(BUILD)/5_cts_scan_chains.txt
 VIEW_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef \
              $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib \
-             $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+             $(DESIGN)_SS_min.lib $(DESIGN)_TT_min.lib $(DESIGN)_FF_min.lib \
+             $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN)_scan_chains.txt \
+             slice_place.tcl slice_map.tcl slice_map.txt signoff.csv
 
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 
@@ -126,6 +131,9 @@ $(VIEWS)/$(DESIGN).v: $(BUILD)/7_finish.odb | $(VIEWS)/logs
 $(VIEWS)/$(DESIGN).spef: $(BUILD)/7_finish.odb | $(VIEWS)/logs
 	cp $(BUILD)/7_finish.spef $@
 
+$(VIEWS)/$(DESIGN)_scan_chains.txt: $(BUILD)/7_finish.odb | $(VIEWS)/logs
+	cp $(SCAN_CHAINS) $@
+
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/8_views.inputs | $(VIEWS)/logs
 	$(OPENROAD) flow/8_views.tcl > $(VIEWS)/logs/lef.log 2>&1 || (tail -20 $(VIEWS)/logs/lef.log; false)
 
@@ -133,9 +141,23 @@ $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_TT.lib $(VIEWS)/$(DESIGN)_FF.lib: $
     $(BUILD)/8_views.inputs | $(VIEWS)/logs
 	VIEW_CORNER=$* $(OPENROAD) flow/8_views.tcl > $(VIEWS)/logs/$*.log 2>&1 || (tail -20 $(VIEWS)/logs/$*.log; false)
 
+$(VIEWS)/$(DESIGN)_%_min.lib: $(VIEWS)/$(DESIGN)_%.lib
+	@test -f $@ || (echo "$@ was not written with $<"; false)
+
 $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_%.sdc: \
     $(BUILD)/8_views.inputs | $(VIEWS)/logs
 	VIEW_MODE=$* $(OPENROAD) flow/8_views.tcl > $(VIEWS)/logs/$*.log 2>&1 || (tail -20 $(VIEWS)/logs/$*.log; false)
+
+$(VIEWS)/slice_place.tcl $(VIEWS)/slice_map.tcl $(VIEWS)/slice_map.txt: $(VIEWS)/%: flow/% | $(VIEWS)/logs
+	cp $< $@
+
+$(VIEWS)/signoff.csv: runs/signoff.csv | $(VIEWS)/logs
+	cp $< $@
+
+# The LEF's pins against the database and the GDS, the SDC of each mode in
+# a fresh timer session, and the Liberty against flat timing.
+check_views: views
+	DATABASE=$(BUILD)/7_finish.odb bash scripts/check_views.sh
 
 # SLICE SITES
 # The map is committed. Rebuild it from the floorplan after a change of the
@@ -242,6 +264,6 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/7_finish.odb
 	signoff run signoff/peel_cfo.toml -j 10 $(SIGNOFF_FLAGS) --out build/signoff/peel_cfo; \
 	  status=$$?; \
-	  $(MAKE) -k --no-print-directory xprop latency gates check_floorplan check_slices scan check_clock views || status=1; \
+	  $(MAKE) -k --no-print-directory xprop latency gates check_floorplan check_slices scan check_clock check_views || status=1; \
 	  $(MAKE) --no-print-directory vt_mix DATABASE=$(BUILD)/7_finish.odb || status=1; \
 	  exit $$status

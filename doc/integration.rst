@@ -1,95 +1,389 @@
 Integration notes
 =================
 
-Peel-CFO is delivered as one hard macro, ``peel_cfo``, with its GDS, LEF,
-Liberty views at the slow, typical and fast corners, the final netlist, SPEF
-and the SDC of each mode. ``make views`` builds them from a clean checkout.
-This note lists what the chip level must provide and what it can rely on.
+Peel-CFO is delivered as one hard macro, ``peel_cfo``, of 199.584 x
+126.360 um with its origin at the south-west corner. ``make views`` writes
+the views from the final layout into ``build/views/`` (another folder with
+``VIEWS=...``), and ``make check_views`` holds them to the layout and to flat
+timing. The views and the figures below come from the layout of sign-off
+run 5 (views run views-1, recorded in *Hand-off views of sign-off run 5*)
+unless another run is named. They are written again by the same commands
+for every new final layout.
 
-Clocks and resets
------------------
-
-- ``core_clk`` enters at the northwest corner of the macro, where the modem's
-  clock spine ends. The macro's own tree starts at that pin, and its
-  insertion delay is at most 350 ps at the slow corner. The chip's tree must
-  balance against the latency that the Liberty view gives.
-- ``ring_clk`` is the register ring's 100 MHz clock and is asynchronous to
-  ``core_clk``. No timing between the two is needed at the chip level.
-- ``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted and
-  released asynchronously. Each must last at least 48 ns.
-
-Ports
+Views
 -----
-
-Every data port is registered next to its pin. The handshake outputs
-``s_axis_tready``, ``peak_ready``, ``cand_valid``, ``retune_valid`` and
-``ring_out_valid`` are each a register ANDed with the synchronized reset of
-its domain, so that no transfer completes in reset. The ready inputs
-``cand_ready`` and ``retune_ready`` reach their registers through a few gates
-of the handshake logic. The budgets that the macro was closed with are the
-chip's share of each interface:
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Edge
-     - Input and output delay, from the mean clock arrival
-   * - ``s_axis_``
-     - west, south half, on M6
-     - 400 ps
-   * - ``peak_``
-     - west, north half
-     - 450 ps
-   * - ``cand_``
-     - east
-     - 450 ps
-   * - ``retune_``
-     - east
-     - 490 ps
-   * - ``ring_in_``, ``ring_out_``
-     - north
-     - 4 ns on ``ring_clk``
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - south
-     - 40% of the period
+   * - File
+     - Contents
+   * - ``peel_cfo.gds``
+     - Layout, top cell ``peel_cfo``. The SRAM cells ``fakeram_256x64`` and
+       ``fakeram7_128x64`` are empty, because the kit has no layout for them.
+   * - ``peel_cfo.lef``
+     - Abstract: outline, pins with their shapes, obstructions.
+   * - ``peel_cfo_SS.lib``, ``peel_cfo_TT.lib``, ``peel_cfo_FF.lib``
+     - Timing model of the functional mode at each corner, with the longest
+       clock-to-output arcs (late library).
+   * - ``peel_cfo_SS_min.lib``, ``peel_cfo_TT_min.lib``, ``peel_cfo_FF_min.lib``
+     - The same model with the shortest clock-to-output arcs (early library).
+   * - ``peel_cfo.v``
+     - Final netlist, flat, with the tap, fill and decap cells.
+   * - ``peel_cfo.spef``
+     - Parasitics of the final routing. ASAP7 has one RC corner, which serves
+       SS, TT and FF.
+   * - ``peel_cfo_func.sdc``, ``peel_cfo_shift.sdc``
+     - Constraints of each mode as the timer read them on the final layout.
+   * - ``peel_cfo_scan_chains.txt``
+     - Scan chain order.
+   * - ``slice_place.tcl``, ``slice_map.tcl``, ``slice_map.txt``
+     - Slice placement script, the script that builds the site map, and the
+       site map.
+   * - ``signoff.csv``
+     - Figures of the last sign-off run.
 
-Each input is assumed to be driven by a BUFx4_ASAP7_75t_L, and each output
-to see 5 fF. A larger load needs a buffer at the chip level.
-
-The macro is node 1 of the register ring. Words for other nodes pass it with
-two ``ring_clk`` cycles of latency.
-
-Power
------
-
-- Supplies are VDD and VSS, on M8 and M9 straps that the chip's grid must
-  reach from above or join at the macro's edge.
-- The macro's static IR-drop limit is 2% of each rail, measured from its own
-  pins with 2.5 mW for each active SRAM. In a hierarchy the drops of the
-  levels add, so the chip's grid must keep its own share below the chip's
-  total budget minus this 2%.
-
-Test
+Pins
 ----
 
-- Eight scan chains: chain 0 on ``ring_clk`` and chains 1 to 7 on
-  ``core_clk``. ``test_mode`` is 1 during scan test, and ``scan_en`` selects
-  shift. Both must be 0 in functional use.
-- Shift runs at 100 MHz on both clocks.
+Positions run along the edge from the south-west corner, as x on the north
+and south edges and y on the east and west edges. Each signal pin is 0.2 um
+deep, 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7. The LEF has
+the exact shape of every pin.
 
-Routing
--------
+.. list-table::
+   :header-rows: 1
 
-Signals inside the macro use M1 to M7, and M8 and M9 carry only the power
-straps and the supply pins. The LEF obstructs every layer over the whole
-macro, so the chip routes around it.
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``core_clk``
+     - north
+     - M7
+     - x 5.120 to 5.152
+   * - ``core_rst_n``
+     - north
+     - M5
+     - x 10.944 to 10.968
+   * - ``ring_clk``
+     - north
+     - M5
+     - x 70.512 to 70.536
+   * - ``ring_in_data[47:0]``, ``ring_in_valid``
+     - north
+     - M5
+     - x 71.088 to 99.480
+   * - ``ring_out_data[47:0]``, ``ring_out_valid``
+     - north
+     - M5
+     - x 100.080 to 128.472
+   * - ``ring_rst_n``
+     - north
+     - M5
+     - x 129.024 to 129.048
+   * - ``s_axis_tdata[127:0]``, ``s_axis_tready``, ``s_axis_tvalid``
+     - west
+     - M6
+     - y 8.256 to 57.056
+   * - ``peak_data[31:0]``, ``peak_ready``, ``peak_valid``
+     - west
+     - M4
+     - y 97.344 to 119.304
+   * - ``cand_data[95:0]``, ``cand_ready``, ``cand_valid``
+     - east
+     - M4
+     - y 26.592 to 94.920
+   * - ``retune_ready``, ``retune_valid``, ``retune_word[31:0]``
+     - east
+     - M4
+     - y 99.792 to 119.304
+   * - ``scan_en``
+     - south
+     - M5
+     - x 60.768 to 60.792
+   * - ``scan_in[7:0]``
+     - south
+     - M5
+     - x 63.744 to 84.648
+   * - ``scan_out[7:0]``
+     - south
+     - M5
+     - x 87.600 to 108.504
+   * - ``test_mode``
+     - south
+     - M5
+     - x 111.456 to 111.480
+   * - ``VDD``, ``VSS``
+     - all four
+     - M8, M9
+     - straps, see below
+
+Signals inside the macro use M1 to M7, and the LEF obstructs these layers
+over the whole macro. The chip may route over the macro on M8 and M9 between
+the supply straps, at the layers' spacing from them. The VDD straps that
+the finish stage adds on M8 over the SRAMs are no pins, and the LEF
+obstructs each of them (12 shapes).
+
+Supply
+------
+
+VDD and VSS are pins on the two top layers of the macro's grid, every strap
+1.6 um wide and every pitch 21.6 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - VSS straps
+     - VDD straps
+   * - M9
+     - north-south, full height
+     - left edges at x = 6.36 + 21.6 k um, k = 0 to 8
+     - left edges at x = 8.36 + 21.6 k um, k = 0 to 8
+   * - M8
+     - east-west, full width
+     - lower edges at y = 6.36 + 21.6 k um, k = 0 to 5
+     - lower edges at y = 8.36 + 21.6 k um, k = 0 to 5
+
+The chip's grid joins the M9 straps, from the Pad layer through V9 or by M9
+straps on the same x positions that run on past the north and south edges.
+The M8 straps can be joined past the east and west edges in the same way.
+A chip strap on M8 or M9 that crosses the macro joins it only where it lies
+on one of these positions.
+
+Every M9 strap must be fed. Static IR drop inside the macro is limited to
+2% of each rail by the specification, counted from the M9 straps with
+2.5 mW for each active SRAM. Sign-off run 5 measured 1.89% (13.2 mV of
+0.7 V) on VDD at TT with the workload's 71.5 mW, every M9 strap held at the
+supply. The drops of the levels add, so the chip's grid must keep its own
+drop up to the M9 straps within the chip's total budget less 2%.
+
+Clocks
+------
+
+``core_clk`` (1,105.92 MHz) enters on M7 at the west end of the north edge,
+where the modem's clock spine ends, and the macro's own tree starts at that
+pin. ``ring_clk`` (100 MHz) is asynchronous to ``core_clk``, and no timing
+between the two is needed at the chip level.
+
+The chip's tree must reach the ``core_clk`` pin earlier than its own
+registers on the macro's interfaces by the macro's latency. The Liberty
+views give that latency as the clock tree arcs of each clock pin (rising
+edge, from the pin to the earliest and the latest register or SRAM clock
+pin). The port budgets count from the mean arrival over the macro's
+registers, which sign-off gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` earliest (ps)
+     - ``core_clk`` latest (ps)
+     - ``core_clk`` mean, sign-off (ps)
+     - ``ring_clk`` earliest (ps)
+     - ``ring_clk`` latest (ps)
+   * - SS
+     - 229.5
+     - 316.4
+     - 266.8
+     - 82.4
+     - 107.1
+   * - TT
+     - 185.8
+     - 251.2
+     - 211.0
+     - 63.9
+     - 87.0
+   * - FF
+     - 162.0
+     - 215.9
+     - 181.3
+     - 53.7
+     - 76.3
+
+The earliest and latest figures are the Liberty's, from views-1. The skew
+of ``core_clk`` over all its sinks, SRAM clock pins included, is 78.4 ps at
+SS, 59.0 ps at TT and 47.5 ps at FF against the limit of 80 ps, and its
+insertion at SS is 324.4 ps against 350 ps, with a BUFx4_ASAP7_75t_L
+driving the pin (``make check_clock`` on the layout of sign-off run 5). The
+registers on port paths lie within 31.0 ps of the mean arrival (sign-off
+run 5).
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted and
+released at any time, alone or together. Each enters a two-flop synchronizer
+of its own domain, and each must last at least 48 ns. ``s_axis_tready``,
+``peak_ready``, ``cand_valid`` and ``retune_valid`` are low from the first
+``core_clk`` edge that sees ``core_rst_n`` low through the synchronizer until
+two edges after it rises, and ``ring_out_valid`` likewise on ``ring_clk``
+(Peel-CFO interface, Resets). A core reset stops a capture or a run and
+empties the candidate table, and the ring keeps its registers. A ring reset
+returns the ring registers to their reset values and drops the ring words
+that arrive during it, while a run in the core goes on. The specification
+gives the whole behaviour.
+
+Each reset pin has 40% of its domain's period as input delay (361.7 ps and
+4 ns), and its path to the first synchronizer stage is bounded by one period
+of that clock with no hold check.
+
+Port budgets
+------------
+
+Every data port is registered next to its pin. The handshake outputs
+``s_axis_tready``, ``peak_ready``, ``cand_valid``, ``retune_valid`` and
+``ring_out_valid`` are each a register ANDed with the synchronized reset of
+its domain, and the ready inputs ``cand_ready`` and ``retune_ready`` reach
+their registers through a few gates of the handshake logic. The macro was
+closed with these budgets, counted from the mean clock arrival, with a
+BUFx4_ASAP7_75t_L driving each input and 5 fF on each output. The rest of
+each period is the chip's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max (ps)
+     - Output delay, max (ps)
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tready``
+     - ``core_clk``
+     - 400
+     - 400
+   * - ``peak_data``, ``peak_valid``, ``peak_ready``
+     - ``core_clk``
+     - 450
+     - 450
+   * - ``cand_data``, ``cand_valid``, ``cand_ready``
+     - ``core_clk``
+     - 450
+     - 450
+   * - ``retune_word``, ``retune_valid``, ``retune_ready``
+     - ``core_clk``
+     - 490
+     - 490
+   * - ``ring_in_data``, ``ring_in_valid``, ``ring_out_data``, ``ring_out_valid``
+     - ``ring_clk``
+     - 4,000
+     - 4,000
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``ring_clk``
+     - 4,000
+     - 4,000
+   * - ``scan_in[7:1]``, ``scan_out[7:1]``
+     - ``core_clk``
+     - 361.7
+     - 361.7
+
+Every minimum delay is 0. In the shift mode every port has 4 ns (40% of
+10 ns) against the clock of the registers behind it, and ``scan_en`` is
+timed against both clocks.
 
 Timing views
 ------------
 
-The Liberty views are written one corner to a session, from the functional
-SDC without its driving cells. They carry no OCV derate, so their input
-setup and hold arcs read 12 to 24 ps better than flat timing with the 5%
-derates. Boundary hold should be closed flat, with the delivered netlist and
-SPEF, or with that margin.
+The Liberty views model the functional mode, with ``scan_en`` and
+``test_mode`` at 0. Each corner is written in a session of its own from the
+functional SDC, without its input drivers and output loads, so that the
+chip's own drivers and loads are timed once.
+
+- The setup and hold arcs of the inputs include the sign-off derates (5% on
+  cells and nets, 10% on the SRAMs), which added up to 26.1 ps at SS, 19.5 ps
+  at TT and 15.9 ps at FF to them. A timer derates no check arc of a model,
+  so the chip adds nothing to these.
+- The clock-to-output and clock tree arcs are nominal. The chip's own 5%
+  cell derate, which sign-off sets on every instance, covers the paths
+  inside the macro.
+- Every clock-to-output table holds the flat timer's arrival at each load of
+  the table. The late library holds the longest arrival and the early one
+  the shortest, which is up to 131.5 ps lower at SS, 89.9 ps at TT and
+  70.6 ps at FF (the reset mask of the handshake outputs). Both must be
+  read, for example
+  ``read_liberty -max peel_cfo_SS.lib`` and
+  ``read_liberty -min peel_cfo_SS_min.lib``, or ``define_scene`` with
+  ``-liberty_max`` and ``-liberty_min``. With the late library alone, hold at
+  the chip's registers behind the outputs reads that much too good.
+
+At every corner, 20 ports across the five interfaces were timed in a chip
+wrapper with both libraries and the chip-level derates, and flat with the
+netlist, the SPEF and the sign-off derates. Every arc agreed within 0.1 ps,
+against the 2 ps that the check allows (views-1).
+
+The SDC of each mode needs no Tcl of the project's own. A fresh OpenSTA
+session with the kit's Liberty, ``peel_cfo.v``, ``peel_cfo.spef`` and either
+SDC reads them without a message, leaves no endpoint unconstrained, and
+gives setup and hold slack within 1 ps of sign-off run 5 at SS (views-1). The netlist keeps the tap, fill and decap
+cells, which have no Liberty and are linked as black boxes without pins.
+
+Test
+----
+
+Full scan with eight chains. ``test_mode`` is 1 during scan test and
+``scan_en`` selects shift, and both must be 0 in functional use. Shift runs
+at 100 MHz on both clocks. Every scan flop is an SDFH cell, whose only
+output inverts, so a chain of odd length delivers its data inverted at
+``scan_out`` when no inverter lies between its flops, as in every chain
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out``
+   * - 0
+     - ``ring_clk``
+     - 501
+     - inverted
+   * - 1 to 6
+     - ``core_clk``
+     - 1,346 each
+     - true
+   * - 7
+     - ``core_clk``
+     - 1,347
+     - inverted
+
+``peel_cfo_scan_chains.txt`` gives each chain with its clock and length,
+then its flops in order from ``scan_in`` to ``scan_out``, under the names of
+the netlist. The chains are stitched by placement, so their lengths and
+order belong to one layout. The figures above are those of sign-off run 5,
+whose chains ``make scan`` shifted through.
+
+Slice placement
+---------------
+
+The stage registers of the mixer lanes and the rotator (4,524 flops) sit at
+fixed sites. ``slice_map.txt`` lists each register with its site, and its
+header names the core it was made for. ``slice_place.tcl``, sourced by the
+placement stage, fixes every register at its site and stops when the map
+was made for another core. On a new outline:
+
+1. Set the outline in the floorplan section of ``flow/settings.tcl``.
+2. ``make pdn`` builds the floorplan and the grid.
+3. ``make slice_map`` runs ``slice_map.tcl``, which lays the arrays out from
+   the new core and the macro positions and writes ``flow/slice_map.txt``.
+   The new map is committed.
+4. ``make place`` places the design around the fixed registers, and
+   ``make check_floorplan`` holds each of them within 1 um of its site.
+
+Not checked
+-----------
+
+- The DRC deck of the sign-off command examined 52 of the die's 260
+  windows in sign-off run 5. The others were not checked.
+- The SRAMs have no layout in the kit, so their cells in the GDS are empty,
+  and their timing views are typical only. Figures that rest on them are
+  estimates.
+- The shift mode has no Liberty view. Its ports are timed flat, with the
+  shift SDC, or against the budgets above.
+- The comparison with flat timing covered 20 ports at each corner, at zero
+  input slew and 5 fF. Other slews and loads rest on the tables.
+- The LEF check compares pin shapes with the database and the GDS. Pin
+  access from the chip's router was not tried.
+- The static drop was computed with every M9 strap held at the supply. The
+  chip's bumps and grid were not modelled.
