@@ -1,52 +1,143 @@
 source flow/settings.tcl
 set out $::env(BUILD)
 
-read_db $out/6_eco_shift.odb
+# The stage works on the routed database and takes only the netlist and the
+# placement from the hold passes' database. A database that extraction has
+# run on carries rewritten wires without the router's patches, and the
+# detailed router cannot start from those.
+read_db $out/6_route.odb
 source flow/libraries.tcl
+set db [ord::get_db]
 set block [ord::get_db_block]
+remove_fillers
 
-# CHANGES
-# Cells that the hold passes added, resized or moved, against the routed
-# database.
-set routed [odb::dbDatabase_create]
-odb::read_db $routed $out/6_route.odb
-set before [dict create]
-foreach inst [[[$routed getChip] getBlock] getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+set hold [odb::dbDatabase_create]
+odb::read_db $hold $out/6_eco_shift.odb
+set hold_block [[$hold getChip] getBlock]
+
+# Pins of each signal net, with the master, location and orientation of
+# their cells.
+proc net_signatures {block} {
+  set result [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] { lappend terms [$bterm getName] }
+    dict set result [$net getName] [lsort $terms]
+  }
+  return $result
 }
-set touched [dict create]
+
+# TOUCHED NETS
+set routed [net_signatures $block]
+set wanted [net_signatures $hold_block]
+set touched {}
+dict for {name signature} $wanted {
+  if {![dict exists $routed $name] || [dict get $routed $name] ne $signature} { lappend touched $name }
+}
+
+# CELLS
 set added 0
 set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {![dict exists $before $name]} {
+foreach inst [$hold_block getInsts] {
+  set master [$db findMaster [[$inst getMaster] getName]]
+  set here [$block findInst [$inst getName]]
+  if {$here eq "NULL"} {
+    set here [odb::dbInst_create $block $master [$inst getName]]
     incr added
-  } elseif {[dict get $before $name] ne $now} {
+  } elseif {[$here getMaster] ne $master} {
+    $here swapMaster $master
+    incr changed
+  } elseif {[$here getLocation] ne [$inst getLocation] || [$here getOrient] ne [$inst getOrient]} {
     incr changed
   } else {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  $here setOrient [$inst getOrient]
+  $here setLocation {*}[$inst getLocation]
+  $here setPlacementStatus [$inst getPlacementStatus]
+}
+set removed {}
+foreach inst [$block getInsts] {
+  if {[$hold_block findInst [$inst getName]] eq "NULL"} { lappend removed $inst }
+}
+foreach inst $removed { odb::dbInst_destroy $inst }
+
+# NETS
+foreach net [$hold_block getNets] {
+  if {[$block findNet [$net getName]] eq "NULL"} {
+    set new [odb::dbNet_create $block [$net getName]]
+    $new setSigType [$net getSigType]
   }
 }
-puts "eco: $added cells added, $changed changed, [dict size $touched] nets touched"
+foreach inst [$hold_block getInsts] {
+  set here [$block findInst [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set pin [$here findITerm [[$iterm getMTerm] getName]]
+    set current [$pin getNet]
+    if {$current ne "NULL" && [$current getName] eq [$net getName]} continue
+    if {$current ne "NULL"} { $pin disconnect }
+    $pin connect [$block findNet [$net getName]]
+  }
+}
+set unused {}
+foreach net [$block getNets] {
+  if {[$hold_block findNet [$net getName]] eq "NULL"} { lappend unused $net }
+}
+foreach net $unused { odb::dbNet_destroy $net }
+global_connect
+
+# CHECK
+set result [net_signatures $block]
+set differ [expr {abs([dict size $result] - [dict size $wanted])}]
+dict for {name signature} $wanted {
+  if {![dict exists $result $name] || [dict get $result $name] ne $signature} { incr differ }
+}
+if {$differ} {
+  error "eco: $differ nets differ from the hold passes' database after the changes"
+}
+puts "eco: $added cells added, $changed changed, [llength $removed] removed, [llength $touched] nets touched"
 
 # ROUTE
-# Only when the hold passes changed something. The detailed router does not
-# take a partly routed database as it stands (it reported 455,053 markers in
-# its first pass over the untouched wires), so every signal wire is removed
-# and the block is routed again from a new global route.
-if {[dict size $touched]} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# Only the touched nets lose their wires. global_route skips every net that
+# has a detailed wire, so it routes the touched nets alone, and the others
+# keep the guides of the routed database. The detailed router keeps the
+# other wires apart from a few neighbours that it moves.
+if {[llength $touched]} {
+  foreach name $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -congestion_iterations 50 -congestion_report_file $out/6_eco_congestion.rpt
-  detailed_route -output_drc $out/6_eco_drc.rpt -droute_end_iter 64 -save_guide_updates
+  set failed [catch {
+    detailed_route -output_drc $out/6_eco_drc.rpt -droute_end_iter 64 -save_guide_updates
+  } message]
+
+  # FULL ROUTE
+  # When the router stops (DRT-1231, a pin without access point on a net that
+  # was not touched) or ends with violations, every signal wire is removed
+  # and the block is routed again from a new global route.
+  if {$failed} {
+    puts "eco: the incremental route stopped ($message), routing the block again"
+  } elseif {[drt::detailed_route_num_drvs]} {
+    puts "eco: [drt::detailed_route_num_drvs] violations after the incremental route, routing the block again"
+  }
+  if {$failed || [drt::detailed_route_num_drvs]} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -congestion_iterations 50 -congestion_report_file $out/6_eco_congestion.rpt
+    detailed_route -output_drc $out/6_eco_drc.rpt -droute_end_iter 64 -save_guide_updates
+  }
 }
 
 # FILL

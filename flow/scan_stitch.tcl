@@ -167,6 +167,47 @@ for {set chain 1} {$chain < $scan_chains} {incr chain} {
   lappend chains [lrange $core_flops $first $last]
 }
 
+# LOGIC GUARD
+# Source of every input pin other than scan, clock and buffer pins, through
+# buffers. Stitching may move SI pins and scan_out only, so these sources
+# must be the same before and after it.
+proc logic_sources {} {
+  global block
+  set result [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(BUF|HB|TAP|FILL|DECAP|TIE)} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SI SE CLK clk}} continue
+      set net [$iterm getNet]
+      set source open
+      while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+          set source "port [[lindex [$net getBTerms] 0] getName]"
+          break
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} {
+          set source undriven
+          break
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+          set net [[[$driver getInst] findITerm A] getNet]
+          continue
+        }
+        set source [expr {[string match TIE* $master] ? $master : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
+        break
+      }
+      dict set result "[$inst getName]/[[$iterm getMTerm] getName]" $source
+    }
+  }
+  return $result
+}
+set sources_before [logic_sources]
+
 # STITCH
 # Net that feeds a chain's head: the scan_in port's own net, or after
 # buffer_ports the output of its port buffer.
@@ -189,17 +230,20 @@ proc chain_head {index} {
 }
 
 # Buffer input that takes a chain's tail: the buffer nearest the chain on the
-# way back from the scan_out port. In the RTL that buffer holds the port low.
+# way back from the scan_out port, through buffers that drive nothing else.
+# In the RTL that buffer holds the port low. A repair buffer that also drives
+# logic ends the way back, since moving its input would cut that logic off.
 proc chain_tail {index} {
   global block
   set net [$block findNet "scan_out\[$index\]"]
   set pin ""
   while {$net ne "NULL"} {
     set driver ""
+    set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] || $loads > 1} break
     set pin [$driver findITerm A]
     set net [$pin getNet]
   }
@@ -278,3 +322,12 @@ while {[llength $emptied]} {
   incr removed
 }
 puts "scan stitch: $removed cells without a load removed"
+
+set changed {}
+dict for {pin source} [logic_sources] {
+  if {[dict get $sources_before $pin] ne $source} { lappend changed "$pin from [dict get $sources_before $pin] to $source" }
+}
+if {[llength $changed]} {
+  error "scan stitch: [llength $changed] logic inputs changed their source, first [lindex $changed 0]"
+}
+puts "scan stitch: sources of [dict size $sources_before] logic inputs unchanged"
