@@ -181,6 +181,123 @@ stage. DRC is the detailed router's count at the end of routing.
      - 0
      - 8,969 cells, 23,830 core
      - ``signoff_2.rst``
+   * - finish-5, signoff-5
+     - eco-3 with M8 straps over the SRAMs, finish, whole sign-off (SIGNOFF PASS)
+     - +98.4
+     -
+     - +4.2
+     - 0
+     - 0
+     - 8,969 cells, 23,830 core
+     - ``signoff_2.rst``, ``pdn_2.rst``
+   * - cts-J
+     - clock tree on place-4: chains stitched by leaf, SRAM clock buffers in the tree
+     - +55.3
+     - 0
+     - +8.9
+     -
+     -
+     -
+     - ``hold_1.rst``
+   * - route-J
+     - global route and repair after cts-J, margin 7 ps
+     - +24.4 (global route)
+     - 0
+     - +7.2 (global route)
+     -
+     -
+     -
+     - ``hold_1.rst``
+   * - cts-K, route-K
+     - as cts-J, with port heads and SRAM clocks delayed from their leaf heads
+     - +21.2, +2.4 (global route)
+     - 0
+     - +8.9, +6.7 (global route)
+     -
+     -
+     -
+     - ``hold_1.rst``
+   * - cts-L
+     - leaf by leaf balance, stopped after two passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``hold_1.rst``
+   * - cts-M
+     - head balance and a one-cell trim of early leaves
+     - +16.1
+     - 0
+     - +8.9
+     -
+     -
+     -
+     - ``hold_1.rst``
+   * - eco-4
+     - ECO stage on route-4 routing only the 36 touched nets
+     - +75.6 (extracted)
+     -
+     - +4.1 (extracted)
+     -
+     - 0
+     -
+     - ``eco_2.rst``
+   * - views-1
+     - hand-off views of finish-5 and their check
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``views_1.rst``
+   * - place-5
+     - placement, flow of bc6352b and of d149de6 (same database)
+     - +64.6
+     - 0
+     - not read
+     - 0
+     -
+     -
+     - ``hold_1.rst``
+   * - cts-4, route-5
+     - chains stitched by leaf, 1,891 and 36 hold buffers
+     - +21.2, +2.4 (global route)
+     - 0
+     - +8.9, +6.7 (global route)
+     - 0
+     - 0
+     -
+     - ``hold_1.rst``
+   * - eco-5a, signoff-6a
+     - flow of bc6352b, block routed again, whole sign-off: equiv, rtl, gatesim, power and ir failed
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``signoff_3.rst``
+   * - eco-5, finish-6, signoff-6
+     - flow of d149de6 from a clean build, 22 hold buffers, 40 nets routed again (SIGNOFF PASS)
+     - +63.8
+     -
+     - +5.3
+     - 0
+     - 0
+     - 8,377 cells, 23,830 core
+     - ``signoff_3.rst``
+   * - signoff-5r
+     - ``make signoff`` from a clean checkout of 3470be9 (SIGNOFF PASS, figures of run 5)
+     - +98.4
+     -
+     - +4.2
+     - 0
+     - 0
+     - 8,969 cells, 23,830 core
+     - ``signoff_3.rst``
 
 place-3, cts-2 and route-3 ran the flow of commit 704145e. The earlier runs
 used the working flow of the same afternoon. place-4 to eco-3 ran the flow
@@ -188,3 +305,7 @@ of the frozen RTL (commits 09df1af to a56ed4b, eco-3 with the ECO passes of
 a56ed4b and extraction inside the functional pass). Only the signoff rows
 are sign-off runs; their slack is extracted and timed per corner by the
 sign-off command.
+
+signoff-6a and signoff-6 ran the same placement and tree, and the fix
+between them changed one connection of the stitch after the tree. The
+flow stages of both ran at eight threads.
