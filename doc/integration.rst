@@ -6,9 +6,9 @@ Peel-CFO is delivered as one hard macro, ``peel_cfo``, of 199.584 x
 the views from the final layout into ``build/views/`` (another folder with
 ``VIEWS=...``), and ``make check_views`` holds them to the layout and to flat
 timing. The views and the figures below come from the layout of sign-off
-run 5 (views run views-1, recorded in *Hand-off views of sign-off run 5*)
-unless another run is named. They are written again by the same commands
-for every new final layout.
+run 6 (views run views-2, recorded in *Hand-off views of sign-off run 5*,
+section *Views of sign-off run 6 (views-2)*) unless another run is named.
+They are written again by the same commands for every new final layout.
 
 Views
 -----
@@ -123,7 +123,7 @@ Signals inside the macro use M1 to M7, and the LEF obstructs these layers
 over the whole macro. The chip may route over the macro on M8 and M9 between
 the supply straps, at the layers' spacing from them. The VDD straps that
 the finish stage adds on M8 over the SRAMs are no pins, and the LEF
-obstructs each of them (12 shapes).
+obstructs each of them (13 shapes).
 
 Supply
 ------
@@ -155,10 +155,12 @@ on one of these positions.
 
 Every M9 strap must be fed. Static IR drop inside the macro is limited to
 2% of each rail by the specification, counted from the M9 straps with
-2.5 mW for each active SRAM. Sign-off run 5 measured 1.89% (13.2 mV of
-0.7 V) on VDD at TT with the workload's 71.5 mW, every M9 strap held at the
-supply. The drops of the levels add, so the chip's grid must keep its own
-drop up to the M9 straps within the chip's total budget less 2%.
+2.5 mW for each active SRAM. Sign-off run 6 measured 1.89% (13.2 mV of
+0.7 V) on VSS at the zoom buffer SRAM ``buffer[1]``, and 1.40% (9.8 mV) on
+VDD at the capture bank SRAM of lane 2, at TT with the workload's 70.8 mW
+and every M9 strap held at the supply. The drops of the levels add, so the
+chip's grid must keep its own drop up to the M9 straps within the chip's
+total budget less 2%.
 
 Clocks
 ------
@@ -185,31 +187,37 @@ registers, which sign-off gives.
      - ``ring_clk`` earliest (ps)
      - ``ring_clk`` latest (ps)
    * - SS
-     - 229.5
-     - 316.4
-     - 266.8
-     - 82.4
-     - 107.1
+     - 215.3
+     - 287.6
+     - 266.0
+     - 83.3
+     - 102.0
    * - TT
-     - 185.8
-     - 251.2
-     - 211.0
-     - 63.9
-     - 87.0
+     - 176.2
+     - 233.3
+     - 211.1
+     - 64.5
+     - 82.2
    * - FF
-     - 162.0
-     - 215.9
-     - 181.3
-     - 53.7
-     - 76.3
+     - 156.2
+     - 205.0
+     - 182.0
+     - 54.3
+     - 71.5
 
-The earliest and latest figures are the Liberty's, from views-1. The skew
-of ``core_clk`` over all its sinks, SRAM clock pins included, is 78.4 ps at
-SS, 59.0 ps at TT and 47.5 ps at FF against the limit of 80 ps, and its
-insertion at SS is 324.4 ps against 350 ps, with a BUFx4_ASAP7_75t_L
-driving the pin (``make check_clock`` on the layout of sign-off run 5). The
-registers on port paths lie within 31.0 ps of the mean arrival (sign-off
-run 5).
+The earliest and latest figures are the Liberty's, from views-2. The skew
+of ``core_clk`` over all its sinks, SRAM clock pins included, is 64.0 ps at
+SS, 50.8 ps at TT and 43.6 ps at FF against the limit of 80 ps, and its
+insertion at SS is 295.6 ps against 350 ps, with a BUFx4_ASAP7_75t_L
+driving the pin (``make check_clock`` on the layout of sign-off run 6). The
+earliest sink is the clock pin of the lane 1 capture bank SRAM
+(``u_front_end.lane[1].u_channel.bank[0].u_bank.u_macro``), and the latest
+is ``correct_word[3]_reg``.
+
+In the functional mode the 327 registers on the ``core_clk`` port paths lie
+within 20.5 ps of the mean arrival at SS. In the shift mode every scan flop
+on ``core_clk`` is a port register, and these lie within 25.3 ps of it
+(sign-off run 6).
 
 Resets
 ------
@@ -291,16 +299,16 @@ functional SDC, without its input drivers and output loads, so that the
 chip's own drivers and loads are timed once.
 
 - The setup and hold arcs of the inputs include the sign-off derates (5% on
-  cells and nets, 10% on the SRAMs), which added up to 26.1 ps at SS, 19.5 ps
-  at TT and 15.9 ps at FF to them. A timer derates no check arc of a model,
+  cells and nets, 10% on the SRAMs), which added up to 24.1 ps at SS, 18.2 ps
+  at TT and 15.2 ps at FF to them. A timer derates no check arc of a model,
   so the chip adds nothing to these.
 - The clock-to-output and clock tree arcs are nominal. The chip's own 5%
   cell derate, which sign-off sets on every instance, covers the paths
   inside the macro.
 - Every clock-to-output table holds the flat timer's arrival at each load of
   the table. The late library holds the longest arrival and the early one
-  the shortest, which is up to 131.5 ps lower at SS, 89.9 ps at TT and
-  70.6 ps at FF (the reset mask of the handshake outputs). Both must be
+  the shortest, which is up to 181.3 ps lower at SS, 119.4 ps at TT and
+  92.5 ps at FF (the reset mask of the handshake outputs). Both must be
   read, for example
   ``read_liberty -max peel_cfo_SS.lib`` and
   ``read_liberty -min peel_cfo_SS_min.lib``, or ``define_scene`` with
@@ -310,13 +318,14 @@ chip's own drivers and loads are timed once.
 At every corner, 20 ports across the five interfaces were timed in a chip
 wrapper with both libraries and the chip-level derates, and flat with the
 netlist, the SPEF and the sign-off derates. Every arc agreed within 0.1 ps,
-against the 2 ps that the check allows (views-1).
+against the 2 ps that the check allows (views-2).
 
 The SDC of each mode needs no Tcl of the project's own. A fresh OpenSTA
 session with the kit's Liberty, ``peel_cfo.v``, ``peel_cfo.spef`` and either
 SDC reads them without a message, leaves no endpoint unconstrained, and
-gives setup and hold slack within 1 ps of sign-off run 5 at SS (views-1). The netlist keeps the tap, fill and decap
-cells, which have no Liberty and are linked as black boxes without pins.
+gives setup and hold slack within 0.2 ps of sign-off run 6 at SS (views-2).
+The netlist keeps the tap, fill and decap cells, which have no Liberty and
+are linked as black boxes without pins.
 
 Test
 ----
@@ -350,9 +359,10 @@ below.
 
 ``peel_cfo_scan_chains.txt`` gives each chain with its clock and length,
 then its flops in order from ``scan_in`` to ``scan_out``, under the names of
-the netlist. The chains are stitched by placement, so their lengths and
-order belong to one layout. The figures above are those of sign-off run 5,
-whose chains ``make scan`` shifted through.
+the netlist. The clock tree stage stitches the chains again by clock leaf
+(``5_cts_scan_chains.txt``), so their lengths and order belong to one
+layout. The figures above are those of sign-off run 6, whose chains
+``make scan`` shifted through.
 
 Slice placement
 ---------------
@@ -375,7 +385,7 @@ Not checked
 -----------
 
 - The DRC deck of the sign-off command examined 52 of the die's 260
-  windows in sign-off run 5. The others were not checked.
+  windows in sign-off run 6. The others were not checked.
 - The SRAMs have no layout in the kit, so their cells in the GDS are empty,
   and their timing views are typical only. Figures that rest on them are
   estimates.

@@ -108,9 +108,11 @@ The ``make signoff`` of run 6 ended in an error after all of these had
 passed except ``check_views``: the TT and FF Liberty views were written by
 a second session beside make to save time, and make's rule for the early
 libraries found ``peel_cfo_TT_min.lib`` not yet written and stopped the
-views target. The views were complete a minute later, and ``make
-check_views`` then ran on them alone and passed. The views were not written
-twice. The project's own checks on the layout of run 6:
+views target. ``make check_views`` then checked those views and
+passed. The views folder was then emptied and ``make check_views`` wrote
+every view again by itself and checked it (PASS, 120 of 120 arcs within
+2 ps). Each Liberty file, the LEF and both SDC files came out byte for byte
+the same as the first ones. The project's own checks on the layout of run 6:
 
 .. code-block:: text
 

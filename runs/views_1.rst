@@ -247,3 +247,137 @@ Not checked
 - The shift mode has no model.
 - The SRAM views are typical only, so every figure here that passes through
   an SRAM is an estimate.
+
+Views of sign-off run 6 (views-2)
+---------------------------------
+
+Run views-2 wrote the views of sign-off run 6 (the flow of commit d149de6)
+with the view script and the rules of ``make views`` as they stand after
+views-1. The view script reported::
+
+    views: 888 setup and hold arcs derated, by up to 24.1 ps     (SS)
+    views: 888 setup and hold arcs derated, by up to 18.2 ps     (TT)
+    views: 888 setup and hold arcs derated, by up to 15.2 ps     (FF)
+    views: 189 clock-to-output arcs measured at 7 loads, up to 28.6 ps from the model's, shortest up to 181.3 ps below the longest   (SS)
+    views: 189 clock-to-output arcs measured at 7 loads, up to 21.0 ps from the model's, shortest up to 119.4 ps below the longest   (TT)
+    views: 189 clock-to-output arcs measured at 7 loads, up to 18.4 ps from the model's, shortest up to 92.5 ps below the longest    (FF)
+    views: 13 supply shapes on M8 obstructed outside the pins
+
+The largest spread between the longest and the shortest clock to output is
+still that of the handshake outputs behind the reset mask, on a falling
+edge: ``s_axis_tready`` at SS and TT, ``cand_valid`` at FF.
+
+In the ``make signoff`` of run 6 the check did not run. While make wrote
+the SS library, a second run of the view script wrote the TT and FF
+libraries into the same folder, and make found each late library there
+without its early one::
+
+    build/views/peel_cfo_TT_min.lib was not written with build/views/peel_cfo_TT.lib
+    make[1]: *** [Makefile:145: build/views/peel_cfo_TT_min.lib] Error 1
+    build/views/peel_cfo_FF_min.lib was not written with build/views/peel_cfo_FF.lib
+    make[1]: *** [Makefile:145: build/views/peel_cfo_FF_min.lib] Error 1
+    make[1]: Target 'check_views' not remade because of errors.
+
+``make signoff`` therefore ended with an error, although the sign-off
+command itself passed. The TT and FF libraries of views-2 are those of the
+second run, from the same database and script. When every view was
+written, ``make check_views`` ran on the folder and passed::
+
+    check_views_pins: M8 36 pin and 13 obstruction shapes
+    check_views_pins: M9 54 pin and 0 obstruction shapes
+    check_views_pins: PASS
+    check_views_gds: 418 pins with 506 LEF rectangles against 506 pin shapes and 420 labels of build/views/peel_cfo.gds
+    check_views_gds: PASS
+    check_views_sdc: func mode, clocks core_clk, ring_clk, worst setup slack 63.6 ps, worst hold slack 20.2 ps
+    check_views_sdc: 77 drivers without parasitics, 0 of them on a loaded net
+    check_views_sdc: shift mode, clocks core_clk, ring_clk, worst setup slack 388.5 ps, worst hold slack 20.2 ps
+    check_views_sdc: 77 drivers without parasitics, 0 of them on a loaded net
+    compare: 120 of 120 arcs compared, 0 beyond 2.0 ps
+    check_views: PASS
+
+The views folder was then emptied, and ``make check_views`` wrote every
+view again by itself, one session at a time, and passed with the same
+lines. The six Liberty files, the LEF and both SDC files were byte for byte
+the same as those above.
+
+The pin table that the check writes from the LEF is the same as that of
+views-1, so the outline and every pin shape of run 6 are those of run 5.
+The LEF obstructs one more supply shape on M8. Of the straps that the
+finish stage adds over the SRAMs, the one at y 21.86 um now lies one M6
+pitch (0.54 um) lower, and a new one lies at y 46.272 um, both from x 29.96
+to 53.16 um. The new strap was not traced further.
+
+Sign-off run 6 gave +63.8 ps of setup (at ``cand_valid``) and +20.2 ps of
+hold at SS in the functional mode, and +388.5 ps and +20.2 ps in the shift
+mode. The fresh session reads 0.2 ps less setup in the functional mode,
+which was not traced.
+
+Largest difference, Liberty less flat, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Arc
+     - views-1
+     - views-2
+   * - SS
+     - input setup
+     - 0.0
+     - 0.0
+   * - SS
+     - input hold
+     - 0.0
+     - 0.0
+   * - SS
+     - clock to output, longest
+     - -0.1
+     - -0.1
+   * - SS
+     - clock to output, shortest
+     - 0.0
+     - -0.1
+   * - TT
+     - input setup
+     - 0.0
+     - 0.0
+   * - TT
+     - input hold
+     - 0.0
+     - 0.0
+   * - TT
+     - clock to output, longest
+     - -0.1
+     - -0.1
+   * - TT
+     - clock to output, shortest
+     - -0.1
+     - 0.0
+   * - FF
+     - input setup
+     - 0.0
+     - 0.0
+   * - FF
+     - input hold
+     - 0.0
+     - 0.0
+   * - FF
+     - clock to output, longest
+     - -0.1
+     - 0.0
+   * - FF
+     - clock to output, shortest
+     - -0.1
+     - 0.0
+
+The clock tree arcs of the views-2 models, from the pin to the earliest and
+latest sink on a rising edge: ``core_clk`` 215.3 to 287.6 ps at SS, 176.2
+to 233.3 at TT and 156.2 to 205.0 at FF, ``ring_clk`` 83.3 to 102.0, 64.5
+to 82.2 and 54.3 to 71.5.
+
+Not checked in views-2:
+
+- The ``make signoff`` of run 6 did not reach the check, as shown above.
+  The verdict comes from ``make check_views`` on the same views.
+- The comparison covers the same 20 ports at zero input slew and 5 fF, and
+  every figure that passes through an SRAM is still an estimate.

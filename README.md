@@ -16,8 +16,11 @@ Release 1.0 is the commit tagged `v1.0`, the one that adds this section.
 Its RTL, constraints and flow are those of commit d149de6, and the commits
 after it change only records and documents. Its figures come from sign-off
 run 6, a whole `make signoff` of the flow of commit d149de6 from a clean
-build (`runs/signoff_3.rst`), which ended in SIGNOFF PASS with the pending
-list empty, and from the project's own checks on the same layout. The
+build (`runs/signoff_3.rst`), in which the sign-off command ended in
+SIGNOFF PASS with the pending list empty, and from the project's own checks
+on the same layout. That make stopped at its views target, because a second
+session was writing two of the Liberty views at the same time; `make check_views`
+then wrote every view again by itself, byte for byte the same, and passed. The
 release run (`signoff run --release`) on that layout also ended in SIGNOFF
 PASS, with nothing open and nothing left unrun.
 
