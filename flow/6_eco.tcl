@@ -1,10 +1,10 @@
 source flow/settings.tcl
 set out $::env(BUILD)
 
-# The stage works on the routed database and takes only the netlist and the
-# placement from the hold passes' database. A database that extraction has
-# run on carries rewritten wires without the router's patches, and the
-# detailed router cannot start from those.
+# The stage edits the routed database and takes only the netlist and the
+# placement from the hold passes' database, so that untouched nets keep the
+# router's wires and patches. Wires read from a database that extraction ran
+# on have lost the patches, and the router found a million markers on them.
 read_db $out/6_route.odb
 source flow/libraries.tcl
 set db [ord::get_db]
@@ -107,36 +107,30 @@ puts "eco: $added cells added, $changed changed, [llength $removed] removed, [ll
 
 # ROUTE
 # Only the touched nets lose their wires. global_route skips every net that
-# has a detailed wire, so it routes the touched nets alone, and the others
-# keep the guides of the routed database. The detailed router keeps the
+# has a detailed wire, so it routes the touched nets alone and the others keep
+# the routed database's guides. Its incremental mode is of no use here, since
+# in a new session it finds no changed net. The detailed router keeps the
 # other wires apart from a few neighbours that it moves.
+#
+# If the router stops (DRT-1231, a pin without access point on a net that was
+# not touched) or ends with violations, the stage fails. A run with
+# ECO_FULL_ROUTE=1 then removes every signal wire and routes the block again.
+# The full route is not tried within the same session, because a second
+# detailed_route there kept reporting the markers of the first.
+set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)}]
+foreach name $touched { set is_touched($name) 1 }
 if {[llength $touched]} {
-  foreach name $touched {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {$full_route || [info exists is_touched([$net getName])]} { odb::dbWire_destroy [$net getWire] }
   }
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -congestion_iterations 50 -congestion_report_file $out/6_eco_congestion.rpt
-  set failed [catch {
-    detailed_route -output_drc $out/6_eco_drc.rpt -droute_end_iter 64 -save_guide_updates
-  } message]
-
-  # FULL ROUTE
-  # When the router stops (DRT-1231, a pin without access point on a net that
-  # was not touched) or ends with violations, every signal wire is removed
-  # and the block is routed again from a new global route.
-  if {$failed} {
-    puts "eco: the incremental route stopped ($message), routing the block again"
-  } elseif {[drt::detailed_route_num_drvs]} {
-    puts "eco: [drt::detailed_route_num_drvs] violations after the incremental route, routing the block again"
-  }
-  if {$failed || [drt::detailed_route_num_drvs]} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -congestion_iterations 50 -congestion_report_file $out/6_eco_congestion.rpt
-    detailed_route -output_drc $out/6_eco_drc.rpt -droute_end_iter 64 -save_guide_updates
+  detailed_route -output_drc $out/6_eco_drc.rpt -droute_end_iter 64 -save_guide_updates
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations} {
+    error "eco: $violations violations after routing, see $out/6_eco_drc.rpt"
   }
 }
 

@@ -13,8 +13,12 @@ eight SRAM macros.
 ![Routed layout](runs/routed.png)
 
 Release 1.0 is the commit tagged `v1.0`, the one that adds this section.
-Its RTL, constraints and flow are those of commit d149de6, and the commits
-after it change only records and documents. Its figures come from sign-off
+Its RTL and constraints are those of commit d149de6, and so is its flow
+but for one later change: the ECO stage's fallback to a full route became a
+run of its own (`ECO_FULL_ROUTE=1`), since a second detailed route in the
+same session kept the first one's markers (`runs/eco_2.rst`). Run 6 did not
+take the fallback, and on its path both versions run the same commands. The
+other commits after d149de6 change only records and documents. Its figures come from sign-off
 run 6, a whole `make signoff` of the flow of commit d149de6 from a clean
 build (`runs/signoff_3.rst`), in which the sign-off command ended in
 SIGNOFF PASS with the pending list empty, and from the project's own checks
@@ -74,8 +78,10 @@ Open:
   registers' mean clock arrival with the 5% derate on the whole clock path,
   and the SRAM model asks 50 ps of hold (`runs/hold_1.rst`).
 - The detailed router of the ECO stage still works over the whole block
-  (about 25 minutes), although it changes only the touched nets and a few
-  neighbours (`runs/eco_2.rst`).
+  (about 20 minutes), although it changes only the touched nets and a few
+  neighbours (`runs/eco_2.rst`). When it stops or leaves violations, the
+  stage fails and the full route must be asked for by `ECO_FULL_ROUTE=1`;
+  that path has not been run to its end.
 - The handshake outputs `cand_valid`, `retune_valid`, `peak_ready`,
   `s_axis_tready` and `ring_out_valid` pass a reset mask after their
   registers, and `cand_ready` and `retune_ready` reach their registers
