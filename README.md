@@ -12,21 +12,24 @@ eight SRAM macros.
 
 ![Routed layout](runs/routed.png)
 
-Release 1.0 is the commit tagged `v1.0`, the one that adds this section.
-Its RTL and constraints are those of commit d149de6, and so is its flow
-but for one later change: the ECO stage's fallback to a full route became a
-run of its own (`ECO_FULL_ROUTE=1`), since a second detailed route in the
-same session kept the first one's markers (`runs/eco_2.rst`). Run 6 did not
-take the fallback, and on its path both versions run the same commands. The
-other commits after d149de6 change only records and documents. Its figures come from sign-off
-run 6, a whole `make signoff` of the flow of commit d149de6 from a clean
-build (`runs/signoff_3.rst`), in which the sign-off command ended in
-SIGNOFF PASS with the pending list empty, and from the project's own checks
-on the same layout. That make stopped at its views target, because a second
-session was writing two of the Liberty views at the same time; `make check_views`
-then wrote every view again by itself, byte for byte the same, and passed. The
-release run (`signoff run --release`) on that layout also ended in SIGNOFF
-PASS, with nothing open and nothing left unrun.
+Release 1.0 is the commit tagged `v1.0`, the one that last changed this
+paragraph. Its figures come from sign-off run 6, a whole `make signoff` of
+the flow of commit d149de6 from a clean build (`runs/signoff_3.rst`), in
+which the sign-off command ended in SIGNOFF PASS with the pending list
+empty, and from the project's own checks on the same layout. The release
+run (`signoff run --release`) on that layout also ended in SIGNOFF PASS,
+with nothing open and nothing left unrun.
+
+The RTL and constraints of the release are those of commit d149de6, and so
+is the flow but for one later change: the ECO stage's fallback to a full
+route became a run of its own (`ECO_FULL_ROUTE=1`), since a second detailed
+route in the same session kept the first one's markers (`runs/eco_2.rst`).
+Run 6 did not take the fallback, and on its path both versions run the same
+commands. The other commits after d149de6 change only records and
+documents. The `make signoff` of run 6 stopped at its views target, because
+a second session was writing two of the Liberty views at the same time;
+`make check_views` then wrote every view again by itself, byte for byte the
+same, and passed.
 
 ## Targets and results
 
