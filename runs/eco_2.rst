@@ -175,8 +175,10 @@ Not checked
   own count is the only check of its wires.
 - Timing in the shift mode was not read.
 - DRT-1231 did not occur, so the fallback has not run on that error. The
-  full route as a run of its own (``ECO_FULL_ROUTE=1``) has not been run to
-  its end on any database.
+  full route as a run of its own (``ECO_FULL_ROUTE=1``) ran once on eco-4's
+  inputs and ended clean (violations 11,590, 1,156, 583, 40, 6, 6, 0, and
+  27 min 59 s of detailed routing on six threads). The stage's error on
+  leftover violations was seen only as the count of the cut-short run above.
 
 Eco-5, in sign-off run 6
 ------------------------

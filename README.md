@@ -84,7 +84,8 @@ Open:
   (about 20 minutes), although it changes only the touched nets and a few
   neighbours (`runs/eco_2.rst`). When it stops or leaves violations, the
   stage fails and the full route must be asked for by `ECO_FULL_ROUTE=1`;
-  that path has not been run to its end.
+  that path ran once on the inputs of trial eco-4 and ended clean, but not
+  in a sign-off run.
 - The handshake outputs `cand_valid`, `retune_valid`, `peak_ready`,
   `s_axis_tready` and `ring_out_valid` pass a reset mask after their
   registers, and `cand_ready` and `retune_ready` reach their registers
