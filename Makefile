@@ -92,9 +92,9 @@ $(BUILD)/5_cts.odb: $(BUILD)/5_cts.odb.inputs
 $(BUILD)/6_route.odb: $(BUILD)/6_route.odb.inputs
 	$(OPENROAD) flow/6_route.tcl > $(BUILD)/6_route.log 2>&1 || (tail -20 $(BUILD)/6_route.log; false)
 
-# Extraction of the routing, SRAM clock buffers and hold repair in the
-# functional mode, hold repair in the shift mode, and routing again when
-# anything changed, only the touched nets (ECO_FULL_ROUTE=1: the whole block).
+# Extraction of the routing, hold repair in the functional and the shift
+# mode, and a route of the touched nets when anything changed
+# (ECO_FULL_ROUTE=1 routes the whole block again).
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco.odb.inputs
 	$(OPENROAD) flow/6_eco_extract.tcl > $(BUILD)/6_eco_extract.log 2>&1 || (tail -20 $(BUILD)/6_eco_extract.log; false)
 	ECO_MODE=func $(OPENROAD) flow/6_eco_hold.tcl > $(BUILD)/6_eco_func.log 2>&1 || (tail -20 $(BUILD)/6_eco_func.log; false)
