@@ -70,7 +70,7 @@ $(BUILD)/6_eco.odb.inputs: $(BUILD)/6_route.odb.sha256 flow/6_eco_extract.tcl fl
                            $(TIMING_FILES) $(SDC_SHIFT) $(STAGE_TCL) $(KIT_FILES)
 $(BUILD)/7_finish.odb.inputs: $(BUILD)/6_eco.odb.sha256 flow/7_finish.tcl flow/finish_straps.tcl flow/gds.py \
                               $(TIMING_FILES) $(STAGE_TCL) $(KIT_FILES)
-$(BUILD)/8_views.inputs: $(BUILD)/7_finish.odb.sha256 flow/8_views.tcl $(SDC_FUNC) $(SDC_SHIFT) constraints/common.tcl \
+$(BUILD)/8_views_$(GRADE).inputs: $(BUILD)/7_finish.odb.sha256 flow/8_views.tcl $(SDC_FUNC) $(SDC_SHIFT) constraints/common.tcl \
                          /opt/signoff/sdc.tcl $(STAGE_TCL) $(KIT_FILES) $(LIBS_TT)
 
 # STAGES
@@ -108,8 +108,11 @@ $(BUILD)/7_finish.odb: $(BUILD)/7_finish.odb.inputs
 # GDS, netlist and SPEF are the final stage's own. The Liberty views are
 # written one corner a session, the early library with the late one, and
 # the SDC one mode a session. The chain file is the one that the final
-# layout was stitched with.
-export VIEWS ?= build/views
+# layout was stitched with. Each grade has its own folder and stamp, since
+# its SDC carries the grade's period; the sessions read the constraints at
+# that period.
+export VIEWS ?= build/views/$(GRADE)
+GRADE_ENV = CORE_PERIOD_PS=$(GRADE_PERIOD_PS)
 SCAN_CHAINS ?= $(BUILD)/5_cts_scan_chains.txt
 VIEW_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef \
              $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib \
@@ -134,30 +137,30 @@ $(VIEWS)/$(DESIGN).spef: $(BUILD)/7_finish.odb | $(VIEWS)/logs
 $(VIEWS)/$(DESIGN)_scan_chains.txt: $(BUILD)/7_finish.odb | $(VIEWS)/logs
 	cp $(SCAN_CHAINS) $@
 
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/8_views.inputs | $(VIEWS)/logs
-	$(OPENROAD) flow/8_views.tcl > $(VIEWS)/logs/lef.log 2>&1 || (tail -20 $(VIEWS)/logs/lef.log; false)
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/8_views_$(GRADE).inputs | $(VIEWS)/logs
+	$(GRADE_ENV) $(OPENROAD) flow/8_views.tcl > $(VIEWS)/logs/lef.log 2>&1 || (tail -20 $(VIEWS)/logs/lef.log; false)
 
 $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_TT.lib $(VIEWS)/$(DESIGN)_FF.lib: $(VIEWS)/$(DESIGN)_%.lib: \
-    $(BUILD)/8_views.inputs | $(VIEWS)/logs
-	VIEW_CORNER=$* $(OPENROAD) flow/8_views.tcl > $(VIEWS)/logs/$*.log 2>&1 || (tail -20 $(VIEWS)/logs/$*.log; false)
+    $(BUILD)/8_views_$(GRADE).inputs | $(VIEWS)/logs
+	$(GRADE_ENV) VIEW_CORNER=$* $(OPENROAD) flow/8_views.tcl > $(VIEWS)/logs/$*.log 2>&1 || (tail -20 $(VIEWS)/logs/$*.log; false)
 
 $(VIEWS)/$(DESIGN)_%_min.lib: $(VIEWS)/$(DESIGN)_%.lib
 	@test -f $@ || (echo "$@ was not written with $<"; false)
 
 $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_%.sdc: \
-    $(BUILD)/8_views.inputs | $(VIEWS)/logs
-	VIEW_MODE=$* $(OPENROAD) flow/8_views.tcl > $(VIEWS)/logs/$*.log 2>&1 || (tail -20 $(VIEWS)/logs/$*.log; false)
+    $(BUILD)/8_views_$(GRADE).inputs | $(VIEWS)/logs
+	$(GRADE_ENV) VIEW_MODE=$* $(OPENROAD) flow/8_views.tcl > $(VIEWS)/logs/$*.log 2>&1 || (tail -20 $(VIEWS)/logs/$*.log; false)
 
 $(VIEWS)/slice_place.tcl $(VIEWS)/slice_map.tcl $(VIEWS)/slice_map.txt: $(VIEWS)/%: flow/% | $(VIEWS)/logs
 	cp $< $@
 
 $(VIEWS)/signoff.csv: runs/signoff.csv | $(VIEWS)/logs
-	cp $< $@
+	grep -E '^(name,|$(SIGNOFF_NAME),)' $< > $@
 
 # The LEF's pins against the database and the GDS, the SDC of each mode in
 # a fresh timer session, and the Liberty against flat timing.
 check_views: views
-	DATABASE=$(BUILD)/7_finish.odb bash scripts/check_views.sh
+	$(GRADE_ENV) DATABASE=$(BUILD)/7_finish.odb bash scripts/check_views.sh
 
 # SLICE SITES
 # The map is committed. Rebuild it from the floorplan after a change of the
@@ -171,7 +174,7 @@ check_floorplan: $(BUILD)/4_place.odb
 	  grep -q "^check_floorplan: PASS" $(BUILD)/check_floorplan.log
 
 early: $(BUILD)/4_place.odb
-	signoff run signoff/peel_cfo.toml --early $(BUILD)/4_place.odb --out build/signoff/early
+	signoff run signoff/peel_cfo.toml -D grade=$(GRADE) --early $(BUILD)/4_place.odb --out build/signoff/early
 
 # VERIFICATION
 model:
@@ -181,7 +184,7 @@ cases:
 	python3 model/make_cases.py
 
 bench:
-	signoff run signoff/peel_cfo.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/peel_cfo.toml -D grade=$(GRADE) --only lock,design,bench --out build/signoff/bench
 
 xprop:
 	bash scripts/check_xprop.sh
@@ -193,7 +196,7 @@ latency:
 # An empty SPEF estimates the parasitics from placement, for a database right after the tree.
 check_clock: SPEF ?= $(BUILD)/7_finish.spef
 check_clock:
-	DATABASE=$(or $(DATABASE),$(BUILD)/7_finish.odb) SPEF=$(SPEF) bash scripts/check_clock.sh
+	$(GRADE_ENV) DATABASE=$(or $(DATABASE),$(BUILD)/7_finish.odb) SPEF=$(SPEF) bash scripts/check_clock.sh
 
 # Scan shift through every chain. Placement stitches the chains and the clock
 # tree stitches them again, each writing its own chain file:
@@ -229,7 +232,7 @@ test:
 
 test_bench: bench
 test_mutants_coverage:
-	signoff run signoff/peel_cfo.toml --only mutants,coverage -j 6 --out build/signoff/mutants
+	signoff run signoff/peel_cfo.toml -D grade=$(GRADE) --only mutants,coverage -j 6 --out build/signoff/mutants
 test_model: model
 test_xprop: xprop
 test_latency: latency
@@ -262,7 +265,7 @@ vt_mix:
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/7_finish.odb
-	signoff run signoff/peel_cfo.toml -j 10 $(SIGNOFF_FLAGS) --out build/signoff/peel_cfo; \
+	signoff run signoff/peel_cfo.toml -D grade=$(GRADE) -j 10 $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME); \
 	  status=$$?; \
 	  $(MAKE) -k --no-print-directory xprop latency gates check_floorplan check_slices scan check_clock check_views || status=1; \
 	  $(MAKE) --no-print-directory vt_mix DATABASE=$(BUILD)/7_finish.odb || status=1; \

@@ -33,12 +33,13 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # domain (scan_en) keeps its ordinary check.
 # Ring to core: the command request passes a synchronizer, and the
 # configuration it carries is held from before the request until after the
-# acknowledge. The bound of one core period keeps the held data ahead of the
+# acknowledge. The bound of one period of the grade's core_clk (CORE_PERIOD_PS, in
+# both modes) keeps the held data ahead of the
 # synchronized request, and the data has no hold check.
-set_max_delay 904.2 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks core_clk]
+set_max_delay $::env(CORE_PERIOD_PS) -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [all_registers -clock ring_clk] -to [get_clocks core_clk]
 
 # Core to ring: the acknowledge, the status snapshot and the core reset, under
 # the same four-phase handshake in the other direction.
-set_max_delay 904.2 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
+set_max_delay $::env(CORE_PERIOD_PS) -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks ring_clk]

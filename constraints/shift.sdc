@@ -1,3 +1,10 @@
+# GRADE
+# The crossing bounds in constraints/common.tcl are one period of the
+# functional clock of the grade, as in the functional mode.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+  error "shift.sdc: CORE_PERIOD_PS is not set"
+}
+
 # CLOCKS
 # Scan shift runs both clocks at 100 MHz.
 create_clock -name core_clk -period 10000 [get_ports core_clk]

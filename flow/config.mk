@@ -40,5 +40,22 @@ export SYNTH_BUFFER  = BUFx2_ASAP7_75t_L A Y
 export SDC_FUNC  = constraints/func.sdc
 export SDC_SHIFT = constraints/shift.sdc
 
+# GRADES
+# Two speed grades of one layout: 1v0 runs core_clk at 1,105.92 MHz and 1v1
+# at 1,228.80 MHz. The flow builds the layout at the faster grade's period,
+# whatever GRADE says, so a stage never depends on the grade; GRADE selects
+# the period of the sign-off run, the hand-off SDC and the checks on the
+# final layout. CORE_PERIOD_PS is the period that the SDC reads.
+export GRADE ?= 1v0
+GRADE_PERIOD_1v0 = 904.2
+GRADE_PERIOD_1v1 = 813.8
+GRADE_PERIOD_PS = $(GRADE_PERIOD_$(GRADE))
+ifeq ($(GRADE_PERIOD_PS),)
+  $(error GRADE must be 1v0 or 1v1, not $(GRADE))
+endif
+export SIGNOFF_NAME = $(DESIGN)-$(GRADE)
+
 # CLOCK
-export CLOCK_PERIOD_PS = 904.2
+# The layout's period: that of grade 1v1.
+export CLOCK_PERIOD_PS = $(GRADE_PERIOD_1v1)
+export CORE_PERIOD_PS = $(CLOCK_PERIOD_PS)

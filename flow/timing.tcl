@@ -6,7 +6,7 @@
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set core [at_mean_arrival core_clk]
-set_input_delay {*}$core -max 361.7 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max [expr {0.4 * $::env(CORE_PERIOD_PS)}] [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 

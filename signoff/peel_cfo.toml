@@ -1,5 +1,10 @@
-include = "signoff/peel_cfo.limits.toml"
-design = "design.json"
+# Each speed grade is a variant (-D grade=1v1) with its own design file,
+# period and goals, in signoff/grade_GRADE.toml.
+include = ["signoff/peel_cfo.limits.toml", "signoff/grade_$grade.toml"]
+name = "peel_cfo-$grade"
+
+[vars]
+grade = "1v0"
 patience = 4
 
 [files]
@@ -17,10 +22,12 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "$core_period_ps" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
