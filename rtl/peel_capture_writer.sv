@@ -37,7 +37,7 @@ module peel_capture_writer (
   // CAPTURE CONTROL
   always_ff @(posedge clk) begin
     if (rst) begin
-      s_axis_tready <= 1'b0;
+      s_axis_tready <= 1'b1;
       storing <= 1'b0;
       capturing <= 1'b0;
       first_half <= 1'b0;

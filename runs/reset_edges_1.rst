@@ -48,9 +48,12 @@ source holds it one cycle longer, but the port differs from both the Resets
 section and the Sample stream section, which has ``s_axis_tready`` high
 whenever the reset is released after its synchronizer.
 
-We did not change the RTL. A copy in which the register resets to 1 passes
-all 17 cases and the four-state check (``scripts/check_xprop.sh -r``). The
-other way out is to state R+3 for ``s_axis_tready`` in the interface.
+The ready register of ``peel_capture_writer`` now resets to 1, which is the
+interface's behaviour, and the check passes all 17 cases on the changed RTL,
+as does the four-state check. The register is masked at the pin while the
+synchronized reset is low, and with ``storing`` low it keeps loading 1, so
+only the edge R+2 changes. The results stay bit-exact (the locked bench passes,
+see the run table).
 
 .. code-block:: text
 
