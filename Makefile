@@ -3,7 +3,7 @@ include flow/config.mk
 OPENROAD = openroad -no_init -exit
 STAGE_TCL = flow/settings.tcl flow/libraries.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn place cts route eco finish slice_map check_floorplan early model cases bench xprop latency scan check_clock views test test_bench test_mutants_coverage test_model test_xprop test_latency test_place test_early test_check_floorplan test_scan paths picture vt_mix signoff clean FORCE check_slices gates test_gates check_views
+.PHONY: all synth floorplan pdn place cts route eco finish slice_map check_floorplan early model cases bench xprop latency scan check_clock views test test_bench test_mutants_coverage test_model test_xprop test_latency test_place test_early test_check_floorplan test_scan paths picture vt_mix signoff clean FORCE check_slices gates test_gates check_views setup_classes reset_edges test_reset_edges
 .DELETE_ON_ERROR:
 
 all: place
@@ -63,7 +63,7 @@ $(BUILD)/2_floorplan.odb.inputs: $(BUILD)/1_synth.v.sha256 flow/2_floorplan.tcl 
 $(BUILD)/3_pdn.odb.inputs: $(BUILD)/2_floorplan.odb.sha256 flow/3_pdn.tcl $(STAGE_TCL) $(KIT_FILES)
 $(BUILD)/4_place.odb.inputs: $(BUILD)/3_pdn.odb.sha256 flow/4_place.tcl flow/slice_place.tcl flow/slice_map.txt \
                              flow/scan_stitch.tcl $(TIMING_FILES) $(STAGE_TCL) $(KIT_FILES)
-$(BUILD)/5_cts.odb.inputs: $(BUILD)/4_place.odb.sha256 flow/5_cts.tcl flow/scan_stitch.tcl flow/hold_classes.tcl \
+$(BUILD)/5_cts.odb.inputs: $(BUILD)/4_place.odb.sha256 flow/5_cts.tcl flow/scan_stitch.tcl flow/hold_classes.tcl flow/setup_classes.tcl \
                            $(TIMING_FILES) $(STAGE_TCL) $(KIT_FILES)
 $(BUILD)/6_route.odb.inputs: $(BUILD)/5_cts.odb.sha256 flow/6_route.tcl flow/hold_classes.tcl $(TIMING_FILES) $(STAGE_TCL) $(KIT_FILES)
 $(BUILD)/6_eco.odb.inputs: $(BUILD)/6_route.odb.sha256 flow/6_eco_extract.tcl flow/6_eco_hold.tcl flow/6_eco.tcl \
@@ -210,6 +210,10 @@ check_slices: $(BUILD)/7_finish.odb
 	FINAL_DB=$(BUILD)/7_finish.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_slices.log; \
 	  grep -q "^check_floorplan: PASS" $(BUILD)/check_slices.log
 
+# Handshake ports on the exact edges around each reset
+reset_edges:
+	bash scripts/check_reset_edges.sh
+
 # Clock gates open in reset and in shift, and closed otherwise
 gates:
 	bash scripts/check_clock_gates.sh
@@ -217,7 +221,7 @@ gates:
 # CI
 # Each step runs even when an earlier one fails, and the closing line counts
 # them.
-TEST_STEPS = bench mutants_coverage model xprop latency gates place early check_floorplan scan
+TEST_STEPS = bench mutants_coverage model xprop latency gates reset_edges place early check_floorplan scan
 
 test:
 	@passed=0; failed=0; failures=""; \
@@ -237,6 +241,7 @@ test_model: model
 test_xprop: xprop
 test_latency: latency
 test_gates: gates
+test_reset_edges: reset_edges
 test_place: place
 test_early: early
 test_check_floorplan: check_floorplan
@@ -250,6 +255,11 @@ clean:
 # Worst paths of a saved stage: make paths DATABASE=build/flow/4_place.odb
 paths:
 	DATABASE=$(DATABASE) $(OPENROAD) scripts/report_paths.tcl
+
+# Setup endpoints by cause: make setup_classes DATABASE=build/flow/5_cts.odb [MARGIN=0]
+setup_classes:
+	DATABASE=$(DATABASE) MARGIN=$(or $(MARGIN),0) REPORT=$(basename $(DATABASE))_setup_classes.txt \
+	  $(OPENROAD) scripts/setup_classes.tcl
 
 # Layout picture of a saved stage: make picture DATABASE=... IMAGE=runs/placed.png
 picture:
@@ -267,6 +277,6 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/7_finish.odb
 	signoff run signoff/peel_cfo.toml -D grade=$(GRADE) -j 10 $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME); \
 	  status=$$?; \
-	  $(MAKE) -k --no-print-directory xprop latency gates check_floorplan check_slices scan check_clock check_views || status=1; \
+	  $(MAKE) -k --no-print-directory xprop latency gates reset_edges check_floorplan check_slices scan check_clock check_views || status=1; \
 	  $(MAKE) --no-print-directory vt_mix DATABASE=$(BUILD)/7_finish.odb || status=1; \
 	  exit $$status

@@ -202,6 +202,53 @@ while {[llength $front]} {
     }
   }
 }
+
+# An input whose path leaves less than the advance and a margin at
+# placement keeps its register on an ordinary head, since an early capture
+# clock would cost it setup (cand_ready into the sequencer's stream count).
+estimate_parasitics -placement
+set slow_inputs 0
+foreach path_end [find_timing_paths -from [get_ports $cts_port_inputs] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max [expr {$cts_port_advance + $cts_port_setup_margin}]] {
+  set inst [sta::sta_to_db_inst [[$path_end pin] instance]]
+  if {[dict exists $port_flops $inst]} {
+    dict unset port_flops $inst
+    incr slow_inputs
+  }
+}
+puts "clock heads: $slow_inputs input registers stay on ordinary heads for setup"
+
+# Registers that launch a core_clk output port join them, the synchronized
+# reset among them, since it masks the handshake outputs: an early launch
+# clock is setup margin on the output budgets. They are found backward from
+# the ports through combinational cells.
+set front {}
+foreach bterm [$block getBTerms] {
+  foreach pattern $cts_port_outputs {
+    if {[string match $pattern [$bterm getName]]} { lappend front [$bterm getNet] }
+  }
+}
+set seen [dict create]
+while {[llength $front]} {
+  set net [lindex $front 0]
+  set front [lrange $front 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[dict exists $seen [$inst getName]] || [$master isBlock]} continue
+    dict set seen [$inst getName] 1
+    if {[$master findMTerm CLK] ne "NULL"} {
+      dict set port_flops $inst 1
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend front [$input getNet] }
+    }
+  }
+}
+
 set groups [dict create]
 foreach flop $flops {
   lassign [$flop getLocation] x y
@@ -491,6 +538,8 @@ estimate_parasitics -placement
 
 # REPAIR
 # Setup may take SLVT where a path needs it; hold buffers stay LVT.
+source flow/setup_classes.tcl
+report_setup_classes 30 $out/5_cts_setup_classes_before.txt
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
@@ -503,6 +552,7 @@ check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
+report_setup_classes 30 $out/5_cts_setup_classes.txt
 report_latency "after repair"
 report_checks -path_delay max -corner SS -group_path_count 10 -fields {slew cap fanout} -digits 1 \
   > $out/5_cts_paths.txt

@@ -69,7 +69,9 @@ set cts_gate_cell ICGx1_ASAP7_75t_SL
 set cts_sram_buffer BUFx12f_ASAP7_75t_SL
 set cts_sram_advance 15.0                    ;# ps at SS, SRAM clocks ahead of the registers' mean
 set cts_port_inputs {s_axis_tdata* s_axis_tvalid peak_data* peak_valid cand_ready retune_ready}
+set cts_port_outputs {s_axis_tready peak_ready cand_data* cand_valid retune_word* retune_valid}
 set cts_port_advance 25.0                    ;# ps at SS, port leaves ahead of the latest leaf
+set cts_port_setup_margin 40.0               ;# ps, input paths below advance plus this stay late
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_cluster_size 40
 set cts_cluster_diameter 50
