@@ -60,7 +60,7 @@ TIMING_FILES = flow/timing.tcl $(SDC_FUNC) constraints/common.tcl /opt/signoff/s
 
 $(BUILD)/1_synth.v.inputs: $(RTL_FILES) flow/1_synth.tcl flow/config.mk $(SYNTH_LIBS) $(MACRO_LIBS) $(ABC_SCRIPT)
 $(BUILD)/2_floorplan.odb.inputs: $(BUILD)/1_synth.v.sha256 flow/2_floorplan.tcl flow/scan_replace.tcl $(STAGE_TCL) $(KIT_FILES)
-$(BUILD)/3_pdn.odb.inputs: $(BUILD)/2_floorplan.odb.sha256 flow/3_pdn.tcl $(STAGE_TCL) $(KIT_FILES)
+$(BUILD)/3_pdn.odb.inputs: $(BUILD)/2_floorplan.odb.sha256 flow/3_pdn.tcl flow/sram_straps.tcl $(STAGE_TCL) $(KIT_FILES)
 $(BUILD)/4_place.odb.inputs: $(BUILD)/3_pdn.odb.sha256 flow/4_place.tcl flow/slice_place.tcl flow/slice_map.txt \
                              flow/scan_stitch.tcl $(TIMING_FILES) $(STAGE_TCL) $(KIT_FILES)
 $(BUILD)/5_cts.odb.inputs: $(BUILD)/4_place.odb.sha256 flow/5_cts.tcl flow/scan_stitch.tcl flow/hold_classes.tcl flow/setup_classes.tcl \
@@ -68,7 +68,7 @@ $(BUILD)/5_cts.odb.inputs: $(BUILD)/4_place.odb.sha256 flow/5_cts.tcl flow/scan_
 $(BUILD)/6_route.odb.inputs: $(BUILD)/5_cts.odb.sha256 flow/6_route.tcl flow/hold_classes.tcl $(TIMING_FILES) $(STAGE_TCL) $(KIT_FILES)
 $(BUILD)/6_eco.odb.inputs: $(BUILD)/6_route.odb.sha256 flow/6_eco_extract.tcl flow/6_eco_hold.tcl flow/6_eco.tcl \
                            $(TIMING_FILES) $(SDC_SHIFT) $(STAGE_TCL) $(KIT_FILES)
-$(BUILD)/7_finish.odb.inputs: $(BUILD)/6_eco.odb.sha256 flow/7_finish.tcl flow/finish_straps.tcl flow/gds.py \
+$(BUILD)/7_finish.odb.inputs: $(BUILD)/6_eco.odb.sha256 flow/7_finish.tcl flow/gds.py \
                               $(TIMING_FILES) $(STAGE_TCL) $(KIT_FILES)
 $(BUILD)/8_views_$(GRADE).inputs: $(BUILD)/7_finish.odb.sha256 flow/8_views.tcl $(SDC_FUNC) $(SDC_SHIFT) constraints/common.tcl \
                          /opt/signoff/sdc.tcl $(STAGE_TCL) $(KIT_FILES) $(LIBS_TT)

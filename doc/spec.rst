@@ -435,11 +435,13 @@ edge on M5.
 
 Power grid. M1 and M2 followpins, M5 and M6 straps over cells and macros at a
 5.4 um pitch, M7 straps at 21.6 um, and M8 and M9 straps at 21.6 um that carry
-the block's supply pins. Over the 128x64 SRAMs the M7 straps run at the M6
-pitch, and over the banks M5 meets M8 through via stacks where M8 crosses.
-After routing, the finish stage adds VDD straps on M8 over each SRAM where
-its M7 straps or via stacks are more than 5 um from a VDD crossing, clear of
-the signal wires on M6 and M7. Signals use M1 to M7. Taps stand at most
+the block's supply pins. One more M5 pair runs along the row ends of the bank
+channel beside the east column. Over the 128x64 SRAMs the M7 straps run at
+the M6 pitch, and over the banks M5 meets M8 through via stacks where M8
+crosses. The grid stage adds M8 straps of each net over each SRAM where its
+M7 straps or via stacks are more than 5 um from a crossing of that net, each
+joined to the M9 straps of its net on both sides, and the router keeps the
+signal wires clear of their stacks. Signals use M1 to M7. Taps stand at most
 25 um apart, against the kit's 30 um.
 
 Clocking

@@ -26,6 +26,22 @@ add_pdn_stripe -grid core -layer M1 -width $followpin_width -pitch 0.54 -offset 
 add_pdn_stripe -grid core -layer M2 -width $followpin_width -pitch 0.54 -offset 0 -followpins
 lassign $m5_strap width pitch offset
 add_pdn_stripe -grid core -layer M5 -width $width -spacing 0.072 -pitch $pitch -offset $offset
+
+# The rows in the channel between the bank columns end 4.8 um east of its
+# only M5 pair, where the SRAM clock buffers stand beside the east column's
+# clock pins. One more pair runs just inside those row ends, on the M5
+# tracks (0.048 um) of the others.
+set block [ord::get_db_block]
+set east_column [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  ord::dbu_to_microns [[$inst getBBox] xMin]
+}]]
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set centre [expr {$east_column - $halo - $channel_strap_margin - 0.072 - 1.5 * $width - $core_x}]
+set channel_offset [expr {$offset + 0.048 * floor(($centre - $offset) / 0.048)}]
+add_pdn_stripe -grid core -layer M5 -width $width -spacing 0.072 -pitch $pitch -offset $channel_offset \
+  -number_of_straps 1
+
 lassign $m6_strap width pitch offset
 add_pdn_stripe -grid core -layer M6 -width $width -spacing 0.096 -pitch $pitch -offset $offset
 lassign $m7_strap width pitch offset
@@ -66,5 +82,7 @@ add_pdn_connect -grid buffers -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid buffers -layers {M7 M8}
 
 pdngen
+
+source flow/sram_straps.tcl
 
 write_db $out/3_pdn.odb

@@ -7,8 +7,6 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
 
-source flow/finish_straps.tcl
-
 # VIEWS
 # The database and the DEF are written before extraction, which drops the
 # router's patches.

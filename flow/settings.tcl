@@ -39,6 +39,7 @@ set m7_strap {0.544 21.6 5.0}
 set m8_strap {1.6 21.6 5.0}
 set m9_strap {1.6 21.6 5.0}
 set buffer_m7_strap {0.544 5.4 1.0}  ;# over the 128x64 SRAMs
+set channel_strap_margin 0.3     ;# row end to the extra M5 pair in the bank channel
 set tap_distance 25               ;# the kit's 30 um rule with margin
 set tap_cell TAPCELL_ASAP7_75t_L
 

@@ -147,7 +147,7 @@ signoff/peel_cfo.toml` ending in SIGNOFF PASS means signed off.
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make route` | clock tree (with the scan chains stitched again) and routing after placement |
 | `make eco` | extraction, hold repair in both modes on the routed database, and routing of the touched nets |
-| `make finish` | fill, supply straps, DEF, netlist, GDS and SPEF |
+| `make finish` | fill, DEF, netlist, GDS and SPEF |
 | `make views`, `make check_views` | hand-off views in `build/views/`, and their check against the layout and flat timing |
 | `make check_clock`, `make scan`, `make check_slices` | `core_clk` insertion and skew, the scan shift through every chain, and the sliced registers on the final layout |
 | `make signoff` | the whole flow, the complete sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
