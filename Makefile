@@ -3,7 +3,7 @@ include flow/config.mk
 OPENROAD = openroad -no_init -exit
 STAGE_TCL = flow/settings.tcl flow/libraries.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn place cts route eco finish slice_map check_floorplan early model cases bench xprop latency scan check_clock views test test_bench test_mutants_coverage test_model test_xprop test_latency test_place test_early test_check_floorplan test_scan paths picture vt_mix signoff clean FORCE check_slices gates test_gates check_views setup_classes reset_edges test_reset_edges
+.PHONY: all synth floorplan pdn place cts route eco finish slice_map check_floorplan early model cases bench xprop latency scan check_clock views test test_bench test_mutants_coverage test_model test_xprop test_latency test_place test_early test_check_floorplan test_scan paths picture vt_mix signoff clean FORCE check_slices gates test_gates check_views setup_classes reset_edges test_reset_edges test_bench_1v1 test_early_1v1
 .DELETE_ON_ERROR:
 
 all: place
@@ -221,7 +221,7 @@ gates:
 # CI
 # Each step runs even when an earlier one fails, and the closing line counts
 # them.
-TEST_STEPS = bench mutants_coverage model xprop latency gates reset_edges place early check_floorplan scan
+TEST_STEPS = bench bench_1v1 mutants_coverage model xprop latency gates reset_edges place early early_1v1 check_floorplan scan
 
 test:
 	@passed=0; failed=0; failures=""; \
@@ -235,6 +235,8 @@ test:
 	test $$failed -eq 0
 
 test_bench: bench
+test_bench_1v1:
+	$(MAKE) --no-print-directory bench GRADE=1v1
 test_mutants_coverage:
 	signoff run signoff/peel_cfo.toml -D grade=$(GRADE) --only mutants,coverage -j 6 --out build/signoff/mutants
 test_model: model
@@ -244,6 +246,8 @@ test_gates: gates
 test_reset_edges: reset_edges
 test_place: place
 test_early: early
+test_early_1v1: $(BUILD)/4_place.odb
+	signoff run signoff/peel_cfo.toml -D grade=1v1 --early $(BUILD)/4_place.odb --out build/signoff/early_1v1
 test_check_floorplan: check_floorplan
 test_scan: $(BUILD)/4_place.odb
 	$(MAKE) --no-print-directory scan DATABASE=$(BUILD)/4_place.odb CHAINS=$(BUILD)/4_place_scan_chains.txt
