@@ -298,6 +298,42 @@ stage. DRC is the detailed router's count at the end of routing.
      - 0
      - 8,969 cells, 23,830 core
      - ``signoff_3.rst``
+   * - 1v1-a (cts, route, finish), signoff-1v1-a
+     - flow of e9b05ec at 813.8 ps; sign-off command at grade 1v1 with the layout and timing checks only: ir failed (VSS 2.0031%)
+     - +26.1 extracted, +32.8 sign-off
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 8,383 cells, 23,830 core
+     - ``grade_1.rst``
+   * - 1v1-b1 (cts)
+     - output-launch registers on the port heads
+     - +2.3
+     - 0
+     - +9.9
+     -
+     -
+     - 12,721
+     - ``grade_1.rst``
+   * - 1v1-b (cts, route, ECO extraction)
+     - and slow input registers on ordinary heads (flow of 0a1b086 but the capture writer)
+     - +53.5 extracted
+     - 0
+     - +5.2 after the ECO
+     - 0
+     -
+     -
+     - ``grade_1.rst``
+   * - ir-4, ir-5
+     - grid redrawn on the layout of run 6, sign-off power and ir at both grades
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``pdn_3.rst``
 
 place-3, cts-2 and route-3 ran the flow of commit 704145e. The earlier runs
 used the working flow of the same afternoon. place-4 to eco-3 ran the flow

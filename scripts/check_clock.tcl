@@ -27,7 +27,7 @@ foreach file [concat $database $spef $::env(LIBS_$corner) $::env(MACRO_LIBS) $::
 }
 
 # Limits of the specification (Peel-CFO specification, Clocking)
-set insertion_limit 350.0   ;# ps, at SS only
+set insertion_limit 350.0   ;# ps, at every corner
 set skew_limit 80.0         ;# ps, at every corner
 
 # DESIGN AND CONSTRAINTS
@@ -209,13 +209,9 @@ if {!$sram_count} { lappend failures "no SRAM clock pin found" }
 set lead [format "core_clk at %s: %d sinks with %d SRAM" $corner [dict size $on_tree] $sram_count]
 if {[llength $arrivals]} {
   lassign [summary $arrivals] insertion skew mean earliest_pin latest_pin
-  if {$corner eq "SS"} {
-    append lead [format ", insertion %.1f ps against %.0f" $insertion $insertion_limit]
-    if {$insertion > $insertion_limit} {
-      lappend failures [format "insertion %.1f ps over %.0f" $insertion $insertion_limit]
-    }
-  } else {
-    append lead [format ", insertion %.1f ps (no limit)" $insertion]
+  append lead [format ", insertion %.1f ps against %.0f" $insertion $insertion_limit]
+  if {$insertion > $insertion_limit} {
+    lappend failures [format "insertion %.1f ps over %.0f" $insertion $insertion_limit]
   }
   append lead [format ", skew %.1f ps against %.0f, mean %.1f ps" $skew $skew_limit $mean]
   if {$skew > $skew_limit} { lappend failures [format "skew %.1f ps over %.0f" $skew $skew_limit] }
