@@ -24,7 +24,7 @@ Ports
      - 1
      -
      - north, west corner
-     - core clock, 1,105.92 MHz
+     - core clock, 1,105.92 MHz (grade 1v0) or 1,228.80 MHz (grade 1v1)
    * - ``core_rst_n``
      - in
      - 1

@@ -13,9 +13,13 @@ residuals, against frequency, gives the common reference-clock error and a
 fixed offset. The clock error leaves the block as a retune word and corrects
 every NCO word for an optional second pass.
 
-The block is one flat ASAP7 level, ``peel_cfo``, clocked by ``core_clk`` at
-1,105.92 MHz (nine times the sample rate, period 904.2 ps) and by ``ring_clk``
-at 100 MHz for its register ring. Everything seen at the ports and registers
+The block is one flat ASAP7 level, ``peel_cfo``, clocked by ``core_clk`` and
+by ``ring_clk`` at 100 MHz for its register ring. ``core_clk`` runs at one of
+two speed grades of the same layout: 1,105.92 MHz (grade 1v0, nine times the
+sample rate, period 904.2 ps) or 1,228.80 MHz (grade 1v1, ten times the
+sample rate, period 813.8 ps). The schedule counts in ``core_clk`` cycles and
+is the same at both, so a scan of 128 candidates at 576 cycles each takes
+66.7 us at 1v0 and 60.0 us at 1v1. Everything seen at the ports and registers
 is in the interface description (``doc/interface.rst``). This document fixes
 the arithmetic, the schedule, the floorplan and the clocking.
 
