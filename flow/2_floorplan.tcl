@@ -12,15 +12,8 @@ link_design $::env(DESIGN)
 source flow/scan_replace.tcl
 
 # OUTLINE
-# The core is sized from the netlist after the scan swap, so scan flops are
-# inside the 52%. Width and height snap to whole sites and rows.
+# The utilization counts the netlist after the scan swap.
 set block [ord::get_db_block]
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $site_name]
-  if {$site ne "NULL"} break
-}
-set site_width [ord::dbu_to_microns [$site getWidth]]
-set row_height [ord::dbu_to_microns [$site getHeight]]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,9 +25,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+# The outline was derived from the synthesized area at RTL freeze (52% at
+# 1.6:1) and is fixed since, so that a later RTL change cannot move the
+# pins and supply straps of the released macro.
+lassign $core_size core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, utilization %.3f" \

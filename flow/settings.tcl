@@ -1,6 +1,7 @@
 # FLOORPLAN
 set utilization 0.52          ;# standard cells and macros over the core
 set aspect_ratio 1.6          ;# core width over height
+set core_size {195.264 122.040} ;# um, fixed at RTL freeze from the two above
 set core_margin 2.16          ;# die edge to core edge, 8 rows
 set site_name asap7sc7p5t
 set halo 2.0
