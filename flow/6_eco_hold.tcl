@@ -40,12 +40,27 @@ report_worst_slack -min -digits 1
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} { lappend before $inst }
+  if {[$inst getPlacementStatus] eq "PLACED"} { lappend before [list $inst [[$inst getMaster] getName]] }
+}
+
+# SLEW
+# Slew limits are repaired on the extracted wires too, ahead of hold. A scan
+# link between two port leaves came out at 344 ps at SS against 320 on the
+# extracted layout, though it met the limit at global route.
+if {$mode eq "func"} {
+  repair_design -slew_margin 10
 }
 
 # REPAIR
-# Hold buffers go in on the extracted delays, LVT only.
+# Hold buffers go in on the extracted delays, LVT only. A cell that repair
+# resized stays free to move.
 repair_timing -hold -hold_margin $eco_hold_margin
+set kept {}
+foreach entry $before {
+  lassign $entry inst master
+  if {[[$inst getMaster] getName] eq $master} { lappend kept $inst }
+}
+set before $kept
 foreach inst $before { $inst setPlacementStatus LOCKED }
 detailed_placement
 foreach inst $before { $inst setPlacementStatus PLACED }
