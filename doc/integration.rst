@@ -2,13 +2,21 @@ Integration notes
 =================
 
 Peel-CFO is delivered as one hard macro, ``peel_cfo``, of 199.584 x
-126.360 um with its origin at the south-west corner. ``make views`` writes
-the views from the final layout into ``build/views/`` (another folder with
-``VIEWS=...``), and ``make check_views`` holds them to the layout and to flat
-timing. The views and the figures below come from the layout of sign-off
-run 6 (views run views-2, recorded in *Hand-off views of sign-off run 5*,
-section *Views of sign-off run 6 (views-2)*) unless another run is named.
-They are written again by the same commands for every new final layout.
+126.360 um with its origin at the south-west corner, in two speed grades of
+one layout: ``core_clk`` at 1,105.92 MHz (grade 1v0) or 1,228.80 MHz (grade
+1v1). ``make views GRADE=1v1`` writes the views of a grade from the final
+layout into ``build/views/1v1/`` (another folder with ``VIEWS=...``), and
+``make check_views`` holds them to the layout and to flat timing. Only the
+SDC files and the sign-off figures differ between the grades. The views and
+the figures below come from the layout of release 1.1 (sign-off runs 1v1-7
+and 1v0-7, views written by each run's ``make signoff``) unless another run
+is named.
+
+The outline, the signal pins and the supply pins are those of release 1.0:
+the LEF of release 1.1 has the same size and the same 418 pins, VDD and VSS
+included, shape for shape, as the LEF of release 1.0 (sign-off run 6),
+compared pin by pin. A chip built for release 1.0 takes either grade of
+release 1.1 without a change to its floorplan or its grid.
 
 Views
 -----
@@ -155,19 +163,45 @@ on one of these positions.
 
 Every M9 strap must be fed. Static IR drop inside the macro is limited to
 2% of each rail by the specification, counted from the M9 straps with
-2.5 mW for each active SRAM. Sign-off run 6 measured 1.89% (13.2 mV of
-0.7 V) on VSS at the zoom buffer SRAM ``buffer[1]``, and 1.40% (9.8 mV) on
-VDD at the capture bank SRAM of lane 2, at TT with the workload's 70.8 mW
-and every M9 strap held at the supply. The drops of the levels add, so the
-chip's grid must keep its own drop up to the M9 straps within the chip's
-total budget less 2%.
+2.5 mW for each active SRAM. The figures below are at TT with the
+workload's power and every M9 strap held at the supply (sign-off runs
+1v1-7 and 1v0-7). The worst node of both rails at both grades is the zoom
+buffer SRAM ``buffer[1]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Power
+     - Supply current at 0.7 V
+     - VSS drop
+     - VDD drop
+   * - 1v0 (1,105.92 MHz)
+     - 71.1 mW
+     - 102 mA
+     - 1.35% (9.4 mV)
+     - 1.33% (9.3 mV)
+   * - 1v1 (1,228.80 MHz)
+     - 76.3 mW
+     - 109 mA
+     - 1.43% (10.0 mV)
+     - 1.41% (9.8 mV)
+
+Of the power at 1v1, the SRAMs take 41.0 mW, registers 16.6 mW, other logic
+11.8 mW and the clock tree 6.8 mW (leakage, 1.1 mW, is inside these). The
+drops of the levels add, so the chip's grid must keep its own drop up to the
+M9 straps within the chip's total budget less 2%; the macro's share is at
+most 1.43%. Inside the macro, straps on M8 over every SRAM carry both
+supplies down to the SRAM's grid. They are not pins, and the LEF gives them
+as obstructions: 32 rectangles on M8 (13 in release 1.0), beside one
+obstruction over the whole macro on each of M1 to M7.
 
 Clocks
 ------
 
-``core_clk`` (1,105.92 MHz) enters on M7 at the west end of the north edge,
-where the modem's clock spine ends, and the macro's own tree starts at that
-pin. ``ring_clk`` (100 MHz) is asynchronous to ``core_clk``, and no timing
+``core_clk`` (1,105.92 MHz at grade 1v0, 1,228.80 MHz at grade 1v1) enters
+on M7 at the west end of the north edge, where the modem's clock spine
+ends, and the macro's own tree starts at that pin. ``ring_clk`` (100 MHz) is asynchronous to ``core_clk``, and no timing
 between the two is needed at the chip level.
 
 The chip's tree must reach the ``core_clk`` pin earlier than its own
@@ -187,37 +221,38 @@ registers, which sign-off gives.
      - ``ring_clk`` earliest (ps)
      - ``ring_clk`` latest (ps)
    * - SS
-     - 215.3
-     - 287.6
-     - 266.0
-     - 83.3
-     - 102.0
+     - 231.2
+     - 289.5
+     - 262.8
+     - 81.2
+     - 102.4
    * - TT
-     - 176.2
-     - 233.3
-     - 211.1
-     - 64.5
-     - 82.2
+     - 183.0
+     - 236.0
+     - 207.8
+     - 62.6
+     - 81.8
    * - FF
-     - 156.2
-     - 205.0
-     - 182.0
-     - 54.3
-     - 71.5
+     - 157.3
+     - 208.1
+     - 178.6
+     - 52.1
+     - 70.9
 
-The earliest and latest figures are the Liberty's, from views-2. The skew
-of ``core_clk`` over all its sinks, SRAM clock pins included, is 64.0 ps at
-SS, 50.8 ps at TT and 43.6 ps at FF against the limit of 80 ps, and its
-insertion at SS is 295.6 ps against 350 ps, with a BUFx4_ASAP7_75t_L
-driving the pin (``make check_clock`` on the layout of sign-off run 6). The
-earliest sink is the clock pin of the lane 1 capture bank SRAM
-(``u_front_end.lane[1].u_channel.bank[0].u_bank.u_macro``), and the latest
-is ``correct_word[3]_reg``.
+The earliest and latest figures are the Liberty's, from the views of grade
+1v1, and the same at 1v0. The skew of ``core_clk`` over all its sinks, SRAM
+clock pins included, is 49.0 ps at SS, 46.2 ps at TT and 45.4 ps at FF
+against the limit of 80 ps, and its insertion is 297.5, 241.5 and 211.9 ps
+against 350 ps, with a BUFx4_ASAP7_75t_L driving the pin (``make
+check_clock`` in sign-off runs 1v1-7 and 1v0-7). The earliest sink at SS is
+``u_front_end.u_capture_writer.beat_count[6]_reg`` and the latest
+``correct_word[5]_reg``.
 
-In the functional mode the 327 registers on the ``core_clk`` port paths lie
-within 20.5 ps of the mean arrival at SS. In the shift mode every scan flop
-on ``core_clk`` is a port register, and these lie within 25.3 ps of it
-(sign-off run 6).
+In the functional mode the 329 registers on the ``core_clk`` port paths lie
+within 19.5 ps of the mean arrival at SS (22.9 ps at FF), against 5% of the
+period (40.7 ps at 1v1). In the shift mode every scan flop on ``core_clk``
+is a port register, and these lie within 27.8 ps of it at SS (sign-off run
+1v1-7).
 
 Resets
 ------
@@ -234,9 +269,10 @@ returns the ring registers to their reset values and drops the ring words
 that arrive during it, while a run in the core goes on. The specification
 gives the whole behaviour.
 
-Each reset pin has 40% of its domain's period as input delay (361.7 ps and
-4 ns), and its path to the first synchronizer stage is bounded by one period
-of that clock with no hold check.
+Each reset pin has 40% of its domain's period as input delay (``core_rst_n``
+361.7 ps at grade 1v0 and 325.5 ps at 1v1, ``ring_rst_n`` 4 ns), and its
+path to the first synchronizer stage is bounded by one period of that clock
+with no hold check.
 
 Port budgets
 ------------
@@ -247,8 +283,9 @@ Every data port is registered next to its pin. The handshake outputs
 its domain, and the ready inputs ``cand_ready`` and ``retune_ready`` reach
 their registers through a few gates of the handshake logic. The macro was
 closed with these budgets, counted from the mean clock arrival, with a
-BUFx4_ASAP7_75t_L driving each input and 5 fF on each output. The rest of
-each period is the chip's.
+BUFx4_ASAP7_75t_L driving each input and 5 fF on each output. The budgets
+in ps are the same at both grades, so the chip's share, the rest of each
+period, is 90.4 ps smaller at grade 1v1.
 
 .. list-table::
    :header-rows: 1
@@ -283,8 +320,8 @@ each period is the chip's.
      - 4,000
    * - ``scan_in[7:1]``, ``scan_out[7:1]``
      - ``core_clk``
-     - 361.7
-     - 361.7
+     - 40% of the period (361.7 at 1v0, 325.5 at 1v1)
+     - 40% of the period (361.7 at 1v0, 325.5 at 1v1)
 
 Every minimum delay is 0. In the shift mode every port has 4 ns (40% of
 10 ns) against the clock of the registers behind it, and ``scan_en`` is
@@ -299,16 +336,16 @@ functional SDC, without its input drivers and output loads, so that the
 chip's own drivers and loads are timed once.
 
 - The setup and hold arcs of the inputs include the sign-off derates (5% on
-  cells and nets, 10% on the SRAMs), which added up to 24.1 ps at SS, 18.2 ps
-  at TT and 15.2 ps at FF to them. A timer derates no check arc of a model,
+  cells and nets, 10% on the SRAMs), which added up to 24.9 ps at SS, 19.0 ps
+  at TT and 15.8 ps at FF to them. A timer derates no check arc of a model,
   so the chip adds nothing to these.
 - The clock-to-output and clock tree arcs are nominal. The chip's own 5%
   cell derate, which sign-off sets on every instance, covers the paths
   inside the macro.
 - Every clock-to-output table holds the flat timer's arrival at each load of
   the table. The late library holds the longest arrival and the early one
-  the shortest, which is up to 181.3 ps lower at SS, 119.4 ps at TT and
-  92.5 ps at FF (the reset mask of the handshake outputs). Both must be
+  the shortest, which is up to 128.7 ps lower at SS, 91.4 ps at TT and
+  72.8 ps at FF (the reset mask of the handshake outputs). Both must be
   read, for example
   ``read_liberty -max peel_cfo_SS.lib`` and
   ``read_liberty -min peel_cfo_SS_min.lib``, or ``define_scene`` with
@@ -318,12 +355,14 @@ chip's own drivers and loads are timed once.
 At every corner, 20 ports across the five interfaces were timed in a chip
 wrapper with both libraries and the chip-level derates, and flat with the
 netlist, the SPEF and the sign-off derates. Every arc agreed within 0.1 ps,
-against the 2 ps that the check allows (views-2).
+against the 2 ps that the check allows (views of both grades).
 
 The SDC of each mode needs no Tcl of the project's own. A fresh OpenSTA
 session with the kit's Liberty, ``peel_cfo.v``, ``peel_cfo.spef`` and either
 SDC reads them without a message, leaves no endpoint unconstrained, and
-gives setup and hold slack within 0.2 ps of sign-off run 6 at SS (views-2).
+gives setup and hold slack close to sign-off's at SS: 21.9 and 23.0 ps with
+the SDC of grade 1v1, against 22.7 ps of setup in sign-off run 1v1-7, and
+112.3 ps of setup at grade 1v0 against 113.1 ps in run 1v0-7.
 The netlist keeps the tap, fill and decap cells, which have no Liberty and
 are linked as black boxes without pins.
 
@@ -361,8 +400,8 @@ below.
 then its flops in order from ``scan_in`` to ``scan_out``, under the names of
 the netlist. The clock tree stage stitches the chains again by clock leaf
 (``5_cts_scan_chains.txt``), so their lengths and order belong to one
-layout. The figures above are those of sign-off run 6, whose chains
-``make scan`` shifted through.
+layout. The figures above are those of release 1.1, whose chains ``make
+scan`` shifted through in sign-off runs 1v1-7 and 1v0-7.
 
 Slice placement
 ---------------
@@ -385,7 +424,7 @@ Not checked
 -----------
 
 - The DRC deck of the sign-off command examined 52 of the die's 260
-  windows in sign-off run 6. The others were not checked.
+  windows in sign-off runs 1v1-7 and 1v0-7. The others were not checked.
 - The SRAMs have no layout in the kit, so their cells in the GDS are empty,
   and their timing views are typical only. Figures that rest on them are
   estimates.
@@ -394,6 +433,8 @@ Not checked
 - The comparison with flat timing covered 20 ports at each corner, at zero
   input slew and 5 fF. Other slews and loads rest on the tables.
 - The LEF check compares pin shapes with the database and the GDS. Pin
-  access from the chip's router was not tried.
+  access from the chip's router was not tried. The comparison of the LEF
+  with release 1.0's was run once on the views of sign-off run 1v1-7, and
+  is not part of ``make check_views``.
 - The static drop was computed with every M9 strap held at the supply. The
   chip's bumps and grid were not modelled.

@@ -334,6 +334,33 @@ stage. DRC is the detailed router's count at the end of routing.
      -
      -
      - ``pdn_3.rst``
+   * - place-7, cts-7, route-7, eco-7a, signoff-1v1-7a, signoff-1v0-7a
+     - flow of 73a9db2 from a clean build (two builds, one per grade, the same databases): electrical failed on one scan link (slew 344 ps against 320)
+     - +22.8 (1v1), +113.2 (1v0)
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,410 cells, 23,830 core
+     - ``signoff_4.rst``
+   * - eco-7, finish-7, signoff-1v1-7, signoff-1v0-7
+     - ECO stage of 5082366 (slew repair on extracted wires) on the same builds, whole sign-off of each grade (SIGNOFF PASS, both)
+     - +22.7 (1v1), +113.1 (1v0)
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,410 cells, 23,830 core
+     - ``signoff_4.rst``
+   * - release-1v1
+     - release run of grade 1v1 on the layout of signoff-1v1-7 (SIGNOFF PASS, 29 checks, nothing open)
+     - +22.7
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,410 cells, 23,830 core
+     - ``signoff_4.rst``
 
 place-3, cts-2 and route-3 ran the flow of commit 704145e. The earlier runs
 used the working flow of the same afternoon. place-4 to eco-3 ran the flow
@@ -345,3 +372,8 @@ sign-off command.
 signoff-6a and signoff-6 ran the same placement and tree, and the fix
 between them changed one connection of the stitch after the tree. The
 flow stages of both ran at eight threads.
+
+Release 1.0 is commit e9b05ec, signed off by signoff-6 (flow of d149de6).
+Release 1.1 signs off grades 1v1 and 1v0 by signoff-1v1-7, signoff-1v0-7
+and release-1v1 (flow of 5082366). The 1v1 trials and the signoff-7 rows ran
+their flow stages at eight threads, two runs side by side.

@@ -7,89 +7,136 @@ and an eight-bin fine search with three-point interpolation, snaps it to the
 band's synchronization raster, and fits the residuals against frequency to
 find the reference-clock error. The error leaves as a retune word and corrects
 the NCO words for an optional second pass. The block is one flat ASAP7 macro
-at 1,105.92 MHz (`core_clk`), with a 100 MHz register ring (`ring_clk`) and
-eight SRAM macros.
+with a 100 MHz register ring (`ring_clk`) and eight SRAM macros. Its core
+clock (`core_clk`) comes in two speed grades of one layout: 1,105.92 MHz
+(grade 1v0) and 1,228.80 MHz (grade 1v1), nine and ten times the sample rate.
+A scan of 128 candidates takes 66.7 us at 1v0 and 60.0 us at 1v1.
 
 ![Routed layout](runs/routed.png)
 
-Release 1.0 is the commit tagged `v1.0`, the one that last changed this
-paragraph. Its figures come from sign-off run 6, a whole `make signoff` of
-the flow of commit d149de6 from a clean build (`runs/signoff_3.rst`), in
-which the sign-off command ended in SIGNOFF PASS with the pending list
-empty, and from the project's own checks on the same layout. The release
-run (`signoff run --release`) on that layout also ended in SIGNOFF PASS,
-with nothing open and nothing left unrun.
+## Releases
 
-The RTL and constraints of the release are those of commit d149de6, and so
-is the flow but for one later change: the ECO stage's fallback to a full
-route became a run of its own (`ECO_FULL_ROUTE=1`), since a second detailed
-route in the same session kept the first one's markers (`runs/eco_2.rst`).
-Run 6 did not take the fallback, and on its path both versions run the same
-commands. The other commits after d149de6 change only records and
-documents. The `make signoff` of run 6 stopped at its views target, because
-a second session was writing two of the Liberty views at the same time;
-`make check_views` then wrote every view again by itself, byte for byte the
-same, and passed.
+Release 1.1 is the commit that last changed this paragraph. It adds grade
+1v1 and signs off both grades on one new layout. Its figures come from two
+whole `make signoff` runs, one per grade (`GRADE=1v1`, `GRADE=1v0`), each
+started from a clean build of commit 73a9db2 in a clone of its own. Both
+failed one slew limit on the extracted wires; the ECO stage then gained a
+slew repair (commit 5082366), both builds ran again from that stage, and
+sign-off runs 1v1-7 and 1v0-7 ended in SIGNOFF PASS with the pending list
+empty, and every project check passed on the layout (`runs/signoff_4.rst`).
+The two builds wrote the same databases byte for byte. The release run of
+grade 1v1 (`signoff run signoff/peel_cfo.toml -D grade=1v1 --release`) on
+that layout ended in SIGNOFF PASS with 29 checks passed, the lock compared
+and nothing open or unrun. CI (`.ci/run` on a clean clone of commit
+5082366, whose later commits change only records and documents) passed 13
+of 13 steps in 17 minutes.
+
+Release 1.0 is commit e9b05ec, signed off at 1,105.92 MHz by sign-off run 6
+(flow of commit d149de6, `runs/signoff_3.rst`). It stays buildable from its
+own commit:
+
+    git checkout e9b05ec && make signoff SIGNOFF_FLAGS=--record
+
+A `make signoff` from a clean checkout of e9b05ec reproduced every figure
+of run 6 (record check 18 of 18).
+
+### One layout for both grades
+
+The flow builds one layout at the 1v1 period (813.8 ps), and each grade is
+signed off on it by its own run, with its own design file
+(`design.json`, `design_1v1.json`), SDC period and power. A grade is then a
+speed bin of the same macro: GDS, LEF, netlist, SPEF and Liberty are the
+same for both (GDS and SPEF but for their time stamps, Liberty within
+0.001 ps), only the SDC and the sign-off figures that depend on the period
+differ, and a chip can take either grade without a new abstract.
+It also takes one flow run, not two, and the slower grade keeps the whole
+90.4 ps of the faster period as margin. The cost is that grade 1v0 carries
+the repair and the power of a layout closed at 813.8 ps.
+
+`GRADE` (1v0 by default) selects the sign-off variant
+(`signoff run signoff/peel_cfo.toml -D grade=1v1`), the views folder
+(`build/views/1v1/`) and the period that the checks on the final layout read.
+No flow stage reads it, so changing the grade never rebuilds or reuses a
+stage for the other one: the stages are the same, and everything that
+depends on the grade has its own folder and stamp.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup, every mode and corner | WNS >= 0 | +63.8 ps | sign-off run 6 |
-| Hold, every mode and corner | WNS >= 0 | +5.3 ps | sign-off run 6 |
-| Clock checks (port skew, clock-pin slew) | per the limits | pass | sign-off run 6 |
-| `core_clk` insertion at SS | <= 350 ps | 295.6 ps (SRAM clock pins included) | `make check_clock`, run 6 |
-| `core_clk` skew | <= 80 ps at every corner | 64.0 ps SS, 50.8 TT, 43.6 FF | `make check_clock`, run 6 |
-| Static IR drop | <= 2% per rail | 1.89% (13.2 mV, VSS); VDD 1.40% worst rail | sign-off run 6 |
-| DRC, LVS, routing | no marker | pass (DRC on 52 of 260 windows) | sign-off run 6 |
-| Throughput | <= 576 cycles per candidate | 550.48 | sign-off run 6, bench run `workload` |
-| Mixer latency | <= 21 cycles | 20 | `make latency`, run 6 |
-| Outline | die area <= 25,220 um2, 1.6:1 at 52% | die 199.584 x 126.360 um (25,219.4 um2), core 195.264 x 122.040 um | sign-off run 6, `make check_floorplan` |
-| Cells | about 50,000 planned, 100,000 ceiling | 54,284 synthesized, 56,579 in the final layout (64,753 in run 5) | sign-off run 6, `make vt_mix` |
-| Hold buffers | | 1,949 (1,891 after the tree, 36 at global route, 22 in the ECO stage), against 10,160 in run 5 | run flow-6 (`runs/hold_1.rst`) |
-| SLVT share | <= 35% of cells | 1.0% (558 of 56,579) | `make vt_mix`, run 6 |
-| Sliced registers on their sites | within 1 um | 4,524 of 4,524, placed and final | `make check_floorplan` (placed), `make check_slices` (final), run 6 |
-| Scan chains | shift through every chain | 8 of 8 | `make scan`, run 6 |
-| Power | | 70.8 mW (workload, TT) | sign-off run 6 |
-| Coverage | 90% lines and branches | pass | sign-off run 6 |
-| Mutants | 85% of 30, 70% of 20 | pass, 28 of 30 and 20 of 20 | sign-off run 6 |
+Figures of release 1.1 come from sign-off runs 1v1-7 and 1v0-7 (flow of
+commit 5082366, `runs/signoff_4.rst`), those of release 1.0 from sign-off
+run 6 (flow of d149de6, `runs/signoff_3.rst`). Checks on the layout alone
+(clock tree, scan, slices, floorplan, Vt mix) give one figure for both
+grades of 1.1.
 
-Before this release, sign-off run 5 (flow of commit a632893) passed with
-10,160 hold buffers, setup +98.4 ps, hold +4.2 ps and a skew of 78.4 ps at
-SS (`runs/signoff_2.rst`). `runs/signoff_3.rst` compares the two.
+| Target | Limit | Release 1.0 (run 6) | 1.1, grade 1v0 (run 1v0-7) | 1.1, grade 1v1 (run 1v1-7) |
+|---|---|---|---|---|
+| `core_clk` period | 904.2 ps (1v0), 813.8 ps (1v1) | 904.2 ps | 904.2 ps | 813.8 ps |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 27 checks (lock not applicable in the clone) | PASS, 27 checks (lock not applicable in the clone) |
+| Setup, every mode and corner | WNS >= 0 | +63.8 ps | +113.1 ps | +22.7 ps |
+| Hold, every mode and corner | WNS >= 0 | +5.3 ps | +5.9 ps | +5.9 ps |
+| Static IR drop | <= 2% per rail | VSS 1.89%, VDD 1.40% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% |
+| Power (workload, TT) | | 70.8 mW | 71.1 mW | 76.3 mW |
+| `core_clk` insertion | <= 350 ps at every corner | 295.6 / 238.8 / 208.9 ps | 297.5 / 241.5 / 211.9 ps (SS / TT / FF) | same layout |
+| `core_clk` skew | <= 80 ps at every corner | 64.0 / 50.8 / 43.6 ps | 49.0 / 46.2 / 45.4 ps | same layout |
+| Throughput | <= 576 cycles per candidate | 550.48 | 550.48 | 550.48 |
+| Outline | die <= 25,220 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 |
+| Cells in the final layout | 100,000 ceiling | 56,579 (54,284 synthesized) | 56,940 (54,313 synthesized) | same layout |
+| SLVT share | <= 35% of cells | 1.0% (558) | 1.0% (575 of 56,940) | same layout |
+| Hold buffers | | 1,949 | 2,177 (2,109 after the tree, 49 at global route, 19 in the ECO stage) | same layout |
+| Sliced registers on their sites | within 1 um | 4,524 of 4,524 | 4,524 of 4,524 | same layout |
+| Scan chains | shift through every chain | 8 of 8 | 8 of 8 | same layout |
+| Handshake ports around each reset | the interface's edges | not checked | 17 of 17 cases | same RTL |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 |
+| Supply pins | unchanged from 1.0 | | 418 of 418 LEF pins equal to 1.0's, VDD and VSS included | same layout |
+
+Insertion and skew come from `make check_clock`, the Vt share from
+`make vt_mix`, sliced registers from `make check_slices`, the scan shift
+from `make scan`, and the reset edges from `make reset_edges`, each run by
+the grade's `make signoff`. Power and IR drop are estimates, since the
+SRAMs have typical views only and 2.5 mW each. Grade 1v1 keeps 22.7 ps of
+setup at the `retune_valid` output and grade 1v0 113.1 ps.
 
 ## Status
 
-The RTL is frozen, and its outline is fixed (`runs/outline.rst`).
+The RTL is frozen but for one change of release 1.1: the capture writer's
+ready register resets to 1, so that `s_axis_tready` opens at the edge that
+the interface gives, as the other handshake ports do (found by the reset-edge
+check, `runs/reset_edges_1.rst`). The outline is fixed (`runs/outline.rst`),
+and since release 1.1 the floorplan sets it rather than deriving it from the
+netlist's area.
 
 Closed: the specification, the reference model and its check, the RTL at
 four lanes, the self-checking testbench, coverage and mutants, the
-constraints of both modes, and the flow from synthesis to GDS, with scan
-chains stitched again by clock leaf after the tree (`runs/hold_1.rst`), the
-SRAM clock buffers built in the tree, and an ECO stage that routes only the
-nets it touched (`runs/eco_2.rst`). Make rebuilds a stage when the content
-of its inputs changes (`runs/rebuild_1.rst`). The hand-off views carry the
-sign-off derates and are held to the layout and to flat timing by
-`make check_views` (`runs/views_1.rst`, `doc/integration.rst`). Each of the
-project's own checks was seen to fail on a bad input (`runs/checks_1.rst`).
+constraints of both modes at both grades, and the flow from synthesis to
+GDS. The clock tree puts the registers of the port paths on early heads,
+inputs with little setup margin excepted, and writes the setup endpoints by
+cause (`runs/grade_1.rst`). The power grid has supply straps over every SRAM
+(`runs/pdn_3.rst`). The ECO stage repairs slew and hold on the extracted
+wires and routes only the nets it touched. Make rebuilds a stage when the
+content of its inputs changes (`runs/rebuild_1.rst`). The hand-off views
+carry the sign-off derates and are held to the layout and to flat timing by
+`make check_views` (`doc/integration.rst`). Each of the project's own
+checks was seen to fail on a bad input (`runs/checks_1.rst`,
+`runs/reset_edges_1.rst`).
 
 Open:
 - The DRC deck of the sign-off command examines 52 of the die's 260
   windows; the others were not checked.
-- The port and scan-enable hold classes and the SRAM inputs still take most
-  of the 1,949 hold buffers: their budgets count from the
-  registers' mean clock arrival with the 5% derate on the whole clock path,
-  and the SRAM model asks 50 ps of hold (`runs/hold_1.rst`).
+- Grade 1v1's setup margin is 22.7 ps, at the `retune_valid` output, whose
+  ready register drives four loads through its reset mask.
+- The port, scan-enable and SRAM hold classes still take most of the 2,177
+  hold buffers (`runs/hold_1.rst`), and the tree of release 1.1 needed 188
+  more than trial 1v1-b; the cause was not traced (`runs/signoff_4.rst`).
 - The detailed router of the ECO stage still works over the whole block
-  (about 20 minutes), although it changes only the touched nets and a few
-  neighbours (`runs/eco_2.rst`). When it stops or leaves violations, the
-  stage fails and the full route must be asked for by `ECO_FULL_ROUTE=1`;
-  that path ran once on the inputs of trial eco-4 and ended clean, but not
-  in a sign-off run.
-- The handshake outputs `cand_valid`, `retune_valid`, `peak_ready`,
-  `s_axis_tready` and `ring_out_valid` pass a reset mask after their
-  registers, and `cand_ready` and `retune_ready` reach their registers
-  through a few gates (`doc/integration.rst`).
+  (about 19 minutes) although it changes only the touched nets
+  (`runs/eco_2.rst`); the full-route fallback (`ECO_FULL_ROUTE=1`) ran in
+  no sign-off run.
+- The sign-off runs of release 1.1 ran from the ECO stage on builds that had
+  begun clean one commit earlier; every stage before it was the same by
+  content (`runs/signoff_4.rst`).
+- The handshake outputs pass a reset mask after their registers, and
+  `cand_ready` and `retune_ready` reach their registers through a few gates
+  (`doc/integration.rst`).
 - `test_mode` is read by no logic (listed with its reason).
 - Two mutants of the sign-off command's draw survive (the regression's
   clock-gate enable during reset, and a clock gate's test enable). Neither
@@ -102,18 +149,29 @@ Open:
 - The clock check extracts the database again to hold the SPEF to it; a
   change to the finish stage's extraction must be made in the check too.
 
+## Release 1.1
+
+Release 1.1 contains the RTL with the capture writer's change, the
+testbench, the constraints of both modes with the period of each grade, the
+flow that rebuilds the one layout from a clean checkout, and the hand-off
+views of each grade that `make views GRADE=...` writes into
+`build/views/GRADE/`: GDS, LEF, Liberty at SS, TT and FF with early
+libraries, netlist, SPEF, SDC of each mode at the grade's period, the scan
+chain order, the slice placement script with its site map, and the grade's
+sign-off figures. All but the SDC and the figures are the same for both
+grades, the Liberty views within 0.001 ps. Chip integration reads `doc/integration.rst`, which gives power,
+supply current and IR share for each grade. Each grade is rebuilt and signed
+off from committed files by one command:
+
+    make signoff GRADE=1v1 SIGNOFF_FLAGS=--record
+    make signoff GRADE=1v0 SIGNOFF_FLAGS=--record
+
 ## Release 1.0
 
-Release 1.0 contains the frozen RTL and its testbench, the constraints of
-the functional and shift modes, the flow that rebuilds the layout from a
-clean checkout (`make signoff`), and the hand-off views that `make views`
-writes from it: GDS, LEF, Liberty at SS, TT and FF with early libraries,
-netlist, SPEF, SDC of each mode, the scan chain order, the slice placement
-script with its site map, and the sign-off figures. Chip integration reads
-`doc/integration.rst`. The known limits are the open items above.
-
-The reproduction of sign-off run 5's figures by `make signoff` from a clean
-checkout of commit 3470be9 is compared in `runs/signoff_3.rst`.
+Release 1.0 signed off `core_clk` at 1,105.92 MHz on its own layout (run 6).
+Its views differ from those of release 1.1 in the layout inside the macro;
+its outline, pins and supply pins are the same. The known limits of release
+1.0 are listed in `runs/signoff_3.rst`.
 
 ## Layout of the repository
 
@@ -123,12 +181,13 @@ checkout of commit 3470be9 is compared in `runs/signoff_3.rst`.
 | `rtl/` | SystemVerilog RTL, one module per file, top `peel_cfo` |
 | `model/` | bit-exact reference model, case generator and the model's own check |
 | `tb/` | self-checking top-level testbench and the model of the 128x64 SRAM |
-| `tests/` | generated cases (`tests/cases/`), four-state, latency and clock-gate benches |
-| `constraints/` | SDC of the functional and scan-shift modes |
+| `tests/` | generated cases (`tests/cases/`), four-state, latency, clock-gate and reset-edge benches |
+| `constraints/` | SDC of the functional and scan-shift modes, with the grade's period from `CORE_PERIOD_PS` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with the slice site map |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configuration with one variant per grade, locked limits and open items |
 | `runs/` | run table, run records, layout picture and report excerpts |
+| `design.json`, `design_1v1.json` | design files of grades 1v0 and 1v1, equal but for `core_clk`'s period |
 
 ## Tools
 
@@ -136,21 +195,23 @@ The project needs the machine's `signoff` command (the sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout's Python module,
 Python 3 with NumPy, GNU make and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. Only `signoff run
-signoff/peel_cfo.toml` ending in SIGNOFF PASS means signed off.
+signoff/peel_cfo.toml -D grade=GRADE` ending in SIGNOFF PASS means signed
+off.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: sign-off checks `lock,design,bench`, mutants and coverage, the model's check, the four-state, latency and clock-gate benches, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make test` | the test command of CI: sign-off checks `lock,design,bench` of both grades, mutants and coverage, the model's check, the four-state, latency, clock-gate and reset-edge benches, the flow through placement, `signoff run --early` of both grades on the placed database, and the floorplan and scan check |
 | `make model` | the model's check against the committed cases |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make route` | clock tree (with the scan chains stitched again) and routing after placement |
-| `make eco` | extraction, hold repair in both modes on the routed database, and routing of the touched nets |
+| `make eco` | extraction, slew and hold repair on the routed database, and routing of the touched nets |
 | `make finish` | fill, DEF, netlist, GDS and SPEF |
-| `make views`, `make check_views` | hand-off views in `build/views/`, and their check against the layout and flat timing |
-| `make check_clock`, `make scan`, `make check_slices` | `core_clk` insertion and skew, the scan shift through every chain, and the sliced registers on the final layout |
-| `make signoff` | the whole flow, the complete sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make views`, `make check_views` | hand-off views of `GRADE` in `build/views/GRADE/`, and their check against the layout and flat timing |
+| `make check_clock`, `make scan`, `make check_slices`, `make reset_edges` | `core_clk` insertion and skew, the scan shift through every chain, the sliced registers on the final layout, and the handshake ports around each reset |
+| `make setup_classes DATABASE=...` | setup endpoints of a saved stage by cause |
+| `make signoff` | the whole flow, the complete sign-off run of `GRADE` (1v0 by default) and the project's own checks (`SIGNOFF_FLAGS=--record` writes the grade's rows of `runs/signoff.csv`) |
 
 A stage runs again when the content of its inputs changes, so a new
 checkout over a kept `build/` runs nothing. `build/` is scratch and never
