@@ -37,8 +37,6 @@ own commit:
 
     git checkout e9b05ec && make signoff SIGNOFF_FLAGS=--record
 
-A `make signoff` from a clean checkout of e9b05ec reproduced every figure
-of run 6 (record check 18 of 18).
 
 ### One layout for both grades
 
@@ -56,9 +54,10 @@ the repair and the power of a layout closed at 813.8 ps.
 `GRADE` (1v0 by default) selects the sign-off variant
 (`signoff run signoff/peel_cfo.toml -D grade=1v1`), the views folder
 (`build/views/1v1/`) and the period that the checks on the final layout read.
-No flow stage reads it, so changing the grade never rebuilds or reuses a
-stage for the other one: the stages are the same, and everything that
-depends on the grade has its own folder and stamp.
+No flow stage reads it: the stages are the same for both grades by design,
+and what depends on the grade (views, sign-off output, the views' stamp) has
+a folder and stamp of its own, so changing the grade never reuses a result
+built for the other one.
 
 ## Targets and results
 
