@@ -352,9 +352,9 @@ stage. DRC is the detailed router's count at the end of routing.
      - 0
      - 8,410 cells, 23,830 core
      - ``signoff_4.rst``
-   * - release-1v1
-     - release run of grade 1v1 on the layout of signoff-1v1-7 (SIGNOFF PASS, 29 checks, nothing open)
-     - +22.7
+   * - release-1v1, release-1v0
+     - release run of each grade on the layout of signoff-1v1-7 and signoff-1v0-7 (SIGNOFF PASS, 29 checks each, nothing open)
+     - +22.7 (1v1), +113.1 (1v0)
      - 0
      - +5.9
      - 0
@@ -374,6 +374,6 @@ between them changed one connection of the stitch after the tree. The
 flow stages of both ran at eight threads.
 
 Release 1.0 is commit e9b05ec, signed off by signoff-6 (flow of d149de6).
-Release 1.1 signs off grades 1v1 and 1v0 by signoff-1v1-7, signoff-1v0-7
-and release-1v1 (flow of 5082366). The 1v1 trials and the signoff-7 rows ran
+Release 1.1 signs off grades 1v1 and 1v0 by signoff-1v1-7, signoff-1v0-7,
+release-1v1 and release-1v0 (flow of 5082366). The 1v1 trials and the signoff-7 rows ran
 their flow stages at eight threads, two runs side by side.

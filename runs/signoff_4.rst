@@ -218,15 +218,20 @@ Release run
 
 ``signoff run signoff/peel_cfo.toml -D grade=1v1 --release -j 6`` ran on
 the layout of run 1v1-7 from a checkout of commit 5082366 with that run's
-recorded figures. It compared the lock and held the run to the record:
+recorded figures. It compared the lock and held the run to the record, and
+nothing was open or left unrun:
 
 .. code-block:: text
 
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS peel_cfo-1v1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-No release run was made for grade 1v0, which release 1.1 signs off by run
-1v0-7 alone.
+The release run of grade 1v0 (``-D grade=1v0 --release``) on the layout of
+run 1v0-7, with that run's recorded figures, ended the same way:
+
+.. code-block:: text
+
+   SIGNOFF PASS peel_cfo-1v0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not checked
 -----------

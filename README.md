@@ -25,7 +25,7 @@ slew repair (commit 5082366), both builds ran again from that stage, and
 sign-off runs 1v1-7 and 1v0-7 ended in SIGNOFF PASS with the pending list
 empty, and every project check passed on the layout (`runs/signoff_4.rst`).
 The two builds wrote the same databases byte for byte. The release run of
-grade 1v1 (`signoff run signoff/peel_cfo.toml -D grade=1v1 --release`) on
+each grade (`signoff run signoff/peel_cfo.toml -D grade=GRADE --release`) on
 that layout ended in SIGNOFF PASS with 29 checks passed, the lock compared
 and nothing open or unrun. CI (`.ci/run` on a clean clone of commit
 5082366, whose later commits change only records and documents) passed 13
