@@ -239,7 +239,9 @@ Not checked
 - The DRC deck examined 52 of the die's 260 windows in each run.
 - The final runs took the ECO stage's change on builds that had begun clean
   one commit earlier; make rebuilt from the ECO stage because only that
-  stage's script had changed. A whole ``make signoff GRADE=1v1`` from a
-  clean build of commit 5082366 was started after these runs and had not
-  ended when this record was written.
+  stage's script had changed. A ``make signoff GRADE=1v1`` from a clean
+  build of commit 5082366, run afterwards, wrote ``5_cts.odb``,
+  ``6_route.odb``, ``6_eco.odb`` and ``7_finish.odb`` byte for byte the same
+  as run 1v1-7 (``cmp``); its sign-off command had not ended when this
+  record was written.
 - Power and IR drop rest on 2.5 mW per SRAM and typical-only SRAM views.

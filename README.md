@@ -131,8 +131,9 @@ Open:
   (`runs/eco_2.rst`); the full-route fallback (`ECO_FULL_ROUTE=1`) ran in
   no sign-off run.
 - The sign-off runs of release 1.1 ran from the ECO stage on builds that had
-  begun clean one commit earlier; every stage before it was the same by
-  content (`runs/signoff_4.rst`).
+  begun clean one commit earlier. A later clean build of 5082366 wrote the
+  same final database byte for byte, but its sign-off run did not end in
+  this session (`runs/signoff_4.rst`).
 - The handshake outputs pass a reset mask after their registers, and
   `cand_ready` and `retune_ready` reach their registers through a few gates
   (`doc/integration.rst`).
