@@ -80,8 +80,18 @@ module peel_back_end (
   );
 
   // The tail of a candidate runs while the next one is rotated, so its side
-  // bit and word move along with the bins.
-  always_ff @(posedge clk) begin
+  // bit and word move along with the bins, on a clock that passes only those
+  // edges.
+  logic        tail_clk;
+
+  peel_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (bin_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
     if (bin_valid) begin
       tail_side <= bin_side;
       tail_word <= bin_word;
@@ -118,6 +128,7 @@ module peel_back_end (
   peel_raster_snap u_snap (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .start         (peak_done),
     .word          (tail_word),
     .offset        (result_offset),

@@ -5,6 +5,7 @@ module peel_capture_channel #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 banks_busy,       // the lanes own the bank ports
   input  logic                 cand_start,
   input  logic [BANKS-1:0]     write_enable,
@@ -91,13 +92,28 @@ module peel_capture_channel #(
   end
 
   // The bank output is valid for one cycle only, so the high sample waits in
-  // its own register for the second cycle.
+  // its own register for the second cycle. That register loads on every
+  // other edge of a read, and only those pass its clock gate.
+  logic                  high_clk;
+
+  peel_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (|output_valid),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (|output_valid) begin
       sample <= word[31:0];
-      high_sample <= word[63:32];
     end else begin
       sample <= high_sample;
+    end
+  end
+
+  always_ff @(posedge high_clk) begin
+    if (|output_valid) begin
+      high_sample <= word[63:32];
     end
   end
 

@@ -2,6 +2,7 @@
 module peel_capture_writer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [127:0] s_axis_tdata,
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
@@ -22,13 +23,24 @@ module peel_capture_writer (
   logic         second_half;    // and its high word
   logic         finishing;      // the last word is in the bank port registers
 
+  logic         data_clk;       // beat and bank word registers
+
   // STREAM INPUT
   assign store_beat = s_axis_tvalid & s_axis_tready & storing;
   assign last_beat = beat_count == 9'd511;
 
+  // The data registers have no reset and act only while a capture stores
+  // beats, so their clock passes just the edges at which one of them loads.
+  peel_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      ((s_axis_tready & storing) | first_half | second_half),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
   // The data register loads only while ready is high, so it still holds the
   // stored beat in the cycle after, when its high word is written.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (s_axis_tready & storing) begin
       beat_data <= s_axis_tdata;
     end
@@ -68,7 +80,7 @@ module peel_capture_writer (
   end
 
   // BANK WRITES
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (store_beat) begin
       write_beat <= beat_count;
     end
@@ -81,7 +93,7 @@ module peel_capture_writer (
 
   assign bank_write_address = {write_beat[6:0], second_half};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (first_half) begin
       bank_write_data <= beat_data[63:0];
     end else if (second_half) begin

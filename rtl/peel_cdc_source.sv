@@ -1,9 +1,11 @@
 // Request side of a four-phase handshake that hands a held word to another clock domain.
 module peel_cdc_source #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit GATED = 1'b0                // held register on a clock gate
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             far_reset,      // other domain in reset, synchronized here
   input  logic             send,           // a word is waiting
   input  logic [WIDTH-1:0] send_data,
@@ -26,7 +28,25 @@ module peel_cdc_source #(
   assign start = send & ~request & ~acknowledge_sync & ~far_reset & ~rst;
 
   // HELD WORD
-  always_ff @(posedge clk) begin
+  // The held register has no reset and loads only at start, which is also the
+  // enable of its clock gate where it has one.
+  logic held_clk;
+
+  if (GATED) begin : gate
+    peel_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (start),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+  end else begin : free
+    logic unused_scan;
+
+    assign held_clk = clk;
+    assign unused_scan = scan_en;
+  end
+
+  always_ff @(posedge held_clk) begin
     if (start) begin
       held_data <= send_data;
     end

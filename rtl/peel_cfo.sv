@@ -130,6 +130,7 @@ module peel_cfo #(
   ) u_command_source (
     .clk         (ring_clk),
     .rst         (ring_reset),
+    .scan_en     (scan_en),
     .far_reset   (core_reset_in_ring),
     .send        (command_send),
     .send_data   ({command_word, command_two_pass, command_lo, command_origin, command_step, command_recip}),
@@ -157,10 +158,12 @@ module peel_cfo #(
   // The status source sends again as soon as the last word is taken.
   /* verilator lint_off PINCONNECTEMPTY */
   peel_cdc_source #(
-    .WIDTH (99)
+    .WIDTH (99),
+    .GATED (1'b1)
   ) u_status_source (
     .clk         (core_clk),
     .rst         (core_reset),
+    .scan_en     (scan_en),
     .far_reset   (ring_reset_in_core),
     .send        (1'b1),
     .send_data   ({status_flags, status_retune, status_offset, status_pass_cycles}),

@@ -1,6 +1,7 @@
 // Integrate-and-dump decimator of one mixer lane.
 module peel_decimator (
   input  logic        clk,
+  input  logic        hold_clk,         // passes the last edges
   input  logic [17:0] in_x,
   input  logic [17:0] in_y,
   input  logic        first,            // the input register holds a group's first sample
@@ -35,6 +36,9 @@ module peel_decimator (
   always_ff @(posedge clk) begin
     sum_i <= first ? extended_i : total_i;
     sum_q <= first ? extended_q : total_q;
+  end
+
+  always_ff @(posedge hold_clk) begin
     if (last) begin
       hold_i <= total_i;
       hold_q <= total_q;

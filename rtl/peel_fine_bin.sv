@@ -40,6 +40,7 @@ module peel_fine_bin (
   logic        read_enable;
   logic [5:0]  read_address;
   logic        rotator_clk;
+  logic        candidate_clk;           // candidate and read address registers
   logic [17:0] hold_x;
   logic [17:0] hold_y;
   logic [8:0]  phase;                   // top bits of the 18-bit rotator phase
@@ -92,7 +93,16 @@ module peel_fine_bin (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // CANDIDATE REGISTERS
+  // They have no reset and load on cand_start and on the zoom reads alone.
+  peel_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (cand_start || read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
     if (cand_start) begin
       candidate_buffer <= cand_buffer;
       candidate_side <= cand_side;
@@ -109,7 +119,7 @@ module peel_fine_bin (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge candidate_clk) begin
     if (cand_start) begin
       read_address <= '0;
     end else if (read_enable) begin

@@ -34,6 +34,7 @@ module peel_front_end #(
   peel_capture_writer u_capture_writer (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tvalid      (s_axis_tvalid),
     .s_axis_tready      (s_axis_tready),
@@ -55,6 +56,7 @@ module peel_front_end #(
     ) u_channel (
       .clk           (clk),
       .rst           (rst),
+      .scan_en       (scan_en),
       .banks_busy    (banks_busy),
       .cand_start    (cand_start),
       .write_enable  (bank_write[k*BANKS +: BANKS]),
@@ -85,6 +87,7 @@ module peel_front_end #(
   ) u_zoom_buffers (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .cand_start        (cand_start),
     .cand_buffer       (cand_buffer),
     .lane_write        (lane_write),

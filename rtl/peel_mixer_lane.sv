@@ -41,6 +41,17 @@ module peel_mixer_lane #(
     .gated_clk   (lane_clk)
   );
 
+  // The candidate word and the dumped sums load on a few edges of the lane's
+  // work, so they take a gate of their own off the free clock.
+  logic        hold_clk;
+
+  peel_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (cand_start | last),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
   // SLOT CONTROL
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -73,6 +84,7 @@ module peel_mixer_lane #(
     .LANE  (LANE)
   ) u_nco (
     .clk        (lane_clk),
+    .word_clk   (hold_clk),
     .cand_start (cand_start),
     .cand_word  (cand_word),
     .phase      (phase)
@@ -88,13 +100,14 @@ module peel_mixer_lane #(
   );
 
   peel_decimator u_decimator (
-    .clk    (lane_clk),
-    .in_x   (mixed_x),
-    .in_y   (mixed_y),
-    .first  (first),
-    .last   (last),
-    .hold_i (zoom_i),
-    .hold_q (zoom_q)
+    .clk      (lane_clk),
+    .hold_clk (hold_clk),
+    .in_x     (mixed_x),
+    .in_y     (mixed_y),
+    .first    (first),
+    .last     (last),
+    .hold_i   (zoom_i),
+    .hold_q   (zoom_q)
   );
 
 endmodule

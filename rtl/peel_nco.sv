@@ -4,6 +4,7 @@ module peel_nco #(
   parameter int LANE  = 0
 ) (
   input  logic        clk,
+  input  logic        word_clk,         // passes the cand_start edges
   input  logic        cand_start,
   input  logic [31:0] cand_word,
   output logic [17:0] phase            // -(acc >> 14), one sample a cycle
@@ -16,10 +17,13 @@ module peel_nco #(
   logic        loading;
   logic [31:0] accumulator;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (cand_start) begin
       word <= cand_word;
     end
+  end
+
+  always_ff @(posedge clk) begin
     loading <= cand_start;
   end
 

@@ -31,6 +31,21 @@ module peel_peak_interp (
   logic [16:0] fraction;
   logic [4:0]  bin_offset;
 
+  logic        flat;                    // no interpolation, no peak
+  logic        data_clk;
+
+  // DATA CLOCK GATE
+  // The data registers have no reset and load on a few edges of each
+  // candidate, which are the enable of their clock.
+  assign flat = curved && (curvature[18] || curvature == '0);
+
+  peel_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (magnitude_valid || scanned || measured || linear_done || flat),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
   // PEAK PICK
   // The bins stream past once. A new maximum keeps the bin before it and
   // grabs the bin after it on the next cycle.
@@ -51,7 +66,7 @@ module peel_peak_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (magnitude_valid) begin
       previous <= magnitude;
     end
@@ -76,7 +91,7 @@ module peel_peak_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (scanned) begin
       twice_less_lower <= {1'b0, peak, 1'b0} - {2'b00, lower};
       slope <= 18'($signed({1'b0, upper} - {1'b0, lower}) >>> 1);
@@ -107,16 +122,16 @@ module peel_peak_interp (
     if (rst) begin
       done <= 1'b0;
     end else begin
-      done <= linear_done || (curved && (curvature[18] || curvature == '0));
+      done <= linear_done || flat;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (linear_done) begin
       offset <= {bin_offset + {5{fraction[16]}}, fraction[15:0]};
       weight <= peak;
       no_peak <= 1'b0;
-    end else if (curved && (curvature[18] || curvature == '0)) begin
+    end else if (flat) begin
       offset <= '0;
       weight <= '0;
       no_peak <= 1'b1;

@@ -2,6 +2,7 @@
 module peel_raster_snap (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [31:0] word,             // W
   input  logic [20:0] offset,           // phi
@@ -82,7 +83,19 @@ module peel_raster_snap (
   logic        final_gscn_carry_next;
 
   // SEQUENCE
-  always_ff @(posedge clk) begin
+  // CLOCK GATE
+  // The unit works from start to the cycle after done and then holds every
+  // register, with the multiplier cleared by its first idle edge.
+  logic        snap_clk;
+
+  peel_clock_gate u_snap_gate (
+    .clk         (clk),
+    .enable      (rst || start || state != IDLE || done),
+    .test_enable (scan_en),
+    .gated_clk   (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
     if (rst) begin
       state <= IDLE;
       count <= '0;
@@ -131,7 +144,7 @@ module peel_raster_snap (
   // register keeps bit 31 as the sign for the bits above.
   assign {frequency_carry_next, frequency_next} = {1'b0, word_bit} + {1'b0, offset_bit} + {1'b0, frequency_carry && count != 7'd0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snap_clk) begin
     if (state == REDUCE) begin
       if (count < 7'd32) begin
         frequency_bit <= frequency_next;
@@ -142,7 +155,7 @@ module peel_raster_snap (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snap_clk) begin
     if (state == REDUCE && count >= 7'd11 && count <= 7'd32) begin
       frequency_x <= {frequency_bit, frequency_x[21:1]};
     end
@@ -156,7 +169,7 @@ module peel_raster_snap (
   assign {carrier_carry_next, carrier_bit} = {1'b0, lo_bit} + {1'b0, frequency_bit} + {1'b0, carrier_carry_in};
   assign {distance_carry_next, distance_sum} = {1'b0, carrier_bit} + {1'b0, ~origin_bit} + {1'b0, distance_carry_in};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snap_clk) begin
     if (state == REDUCE) begin
       carrier_carry <= carrier_carry_next;
       distance_carry <= distance_carry_next;
@@ -166,7 +179,7 @@ module peel_raster_snap (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snap_clk) begin
     if (state == REDUCE && count >= 7'd2 && count <= 7'd41) begin
       distance <= {distance_bit, distance[39:1]};
     end else if (state == RESIDUAL) begin
@@ -181,7 +194,7 @@ module peel_raster_snap (
   peel_serial_multiplier #(
     .WIDTH (32)
   ) u_multiplier (
-    .clk            (clk),
+    .clk            (snap_clk),
     .clear          (state == IDLE || (state == REDUCE && count == REDUCE_LAST)),
     .multiplicand   (multiplicand),
     .multiplier_bit (multiplier_bit),
@@ -191,7 +204,7 @@ module peel_raster_snap (
   // Adding 2^47 is an increment from product bit 47 (count 49) upwards.
   assign round_in = count == 7'd49 || round_carry;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snap_clk) begin
     if (state == REDUCE) begin
       round_carry <= product_bit && round_in;
     end
@@ -207,7 +220,7 @@ module peel_raster_snap (
   assign {above_carry_next, above_bit} = {1'b0, residual_delayed && count != 7'd0} + {1'b0, ~step_bit} + {1'b0, above_carry_in};
   assign {below_carry_next, below_bit} = {1'b0, residual_delayed && count != 7'd0} + {1'b0, step_bit} + {1'b0, below_carry_in};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snap_clk) begin
     if (state == RESIDUAL) begin
       residual_carry <= residual_carry_next;
       above_carry <= above_carry_next;
@@ -226,7 +239,7 @@ module peel_raster_snap (
   assign {final_residual_carry_next, final_residual_bit} = {1'b0, residual[0]} + {1'b0, up ? ~step_bit : down && step_bit} + {1'b0, final_residual_carry_in};
   assign {final_gscn_carry_next, final_gscn_bit} = {1'b0, gscn[0]} + {1'b0, up ? count == 7'd0 : down} + {1'b0, final_gscn_carry_in};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snap_clk) begin
     if (state == ROUND) begin
       final_residual_carry <= final_residual_carry_next;
       final_gscn_carry <= final_gscn_carry_next;
@@ -236,7 +249,7 @@ module peel_raster_snap (
   // RESULT REGISTERS
   // gscn takes n0 in REDUCE, turns once as the multiplier in RESIDUAL and
   // takes n in ROUND. residual takes the low 30 bits of r0, then r.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snap_clk) begin
     if (state == REDUCE && count >= 7'd50) begin
       gscn <= {product_bit ^ round_in, gscn[15:1]};
     end else if (state == RESIDUAL && count < 7'd16) begin
@@ -246,7 +259,7 @@ module peel_raster_snap (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snap_clk) begin
     if (state == RESIDUAL && count < 7'd30) begin
       residual <= {residual_bit, residual[29:1]};
     end else if (state == ROUND) begin

@@ -372,8 +372,19 @@ module peel_regression (
   end
 
   // SOLVE
+  // The solver works once a pass, so it takes a gate of its own off the free
+  // clock, open from its start to the cycle after done.
+  logic        solver_clk;
+
+  peel_clock_gate u_solver_gate (
+    .clk         (clk),
+    .enable      (rst || solver_start || solver_busy || solve_done),
+    .test_enable (scan_en),
+    .gated_clk   (solver_clk)
+  );
+
   peel_regression_solve u_solve (
-    .clk         (regression_clk),
+    .clk         (solver_clk),
     .rst         (rst),
     .start       (solver_start),
     .sum_weight  (sum_weight),

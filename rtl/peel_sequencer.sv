@@ -182,16 +182,34 @@ module peel_sequencer #(
   assign solved = (run_state == RUN_SOLVE) & solve_done;
   assign second_pass = solved & ~pass_two & config_two_pass & ~fit_no_fit;
 
+  // DATA CLOCK GATE
+  // The wide data registers that load on a few edges of each slot take a
+  // gated clock that passes exactly those edges. None of them has a reset.
+  // The port registers (cand_data, retune_word) stay on the free clock, since
+  // the tree launches them from the early port heads.
+  logic data_clk;
+  logic data_enable;
+
+  assign data_enable = command_take | prepared | launch | (fetch_state == FETCH_DATA) |
+                       ((fetch_state == FETCH_CORRECT) & correct_done) | result_valid | peak_store;
+
+  peel_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
   // COMMAND REGISTERS
   // The configuration loads only outside a run, so a command that arrives
   // during a run never changes the words that the back end is using.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (command_take) begin
       command_code <= command_word;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (command_take & ~running) begin
       config_two_pass <= command_two_pass;
       config_lo <= command_lo;
@@ -355,7 +373,7 @@ module peel_sequencer #(
   end
 
   // PASS SETUP
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (prepared) begin
       candidate_count <= table_count;
       last_index <= table_count - 8'd1;
@@ -414,7 +432,7 @@ module peel_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (launch & launch_lane) begin
       lane_word <= fetch_word;
       lane_side <= fetch_side;
@@ -431,7 +449,7 @@ module peel_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (launch & (run_state == RUN_SLOTS)) begin
       engine_word <= lane_word;
       engine_side <= lane_side;
@@ -510,7 +528,7 @@ module peel_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (fetch_state == FETCH_DATA) begin
       fetch_bin <= table_read_data[10:0];
       fetch_side <= table_read_data[11];
@@ -570,7 +588,7 @@ module peel_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (result_valid) begin
       table_write_data <= {result_no_peak, result_offset, history_bin[result_count[1:0]], result_weight,
                            result_residual, result_gscn,

@@ -4,6 +4,7 @@ module peel_zoom_buffers #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   cand_start,
   input  logic                   cand_buffer,
   input  logic [LANES-1:0]       lane_write,      // one lane at a time
@@ -32,6 +33,7 @@ module peel_zoom_buffers #(
   logic [1:0][6:0]  buffer_address;
   logic [1:0][63:0] buffer_data;
   logic        read_select;
+  logic        write_clk;
 
   // LANE SELECT
   always_comb begin
@@ -63,7 +65,15 @@ module peel_zoom_buffers #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The write registers have no reset and load only on these edges.
+  peel_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (cand_start | (|lane_write)),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (cand_start) begin
       write_buffer <= cand_buffer;
     end

@@ -8,7 +8,7 @@ module peel_clock_gate_tb;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_PHASE_NS = 3.1;
   localparam real RESET_NS = 48.0;
-  localparam int GATES = 9;             // four mixer lanes, rotator, vectoring, linear, regression, table
+  localparam int GATES = 26;            // two in each mixer lane, one in each channel, then by unit
   localparam int SHIFT_CYCLES = 200;
 
   localparam logic [7:0] COMMAND = 8'h00;
@@ -30,6 +30,7 @@ module peel_clock_gate_tb;
     .rst       (rst),
     .scan_en   (scan_en),
     .enable    (u_clock_gate.enable),
+    .work      (u_clock_gate.enable),
     .gated_clk (lane_clk)
   );
 
@@ -38,6 +39,7 @@ module peel_clock_gate_tb;
     .rst       (rst),
     .scan_en   (scan_en),
     .enable    (u_rotator_gate.enable),
+    .work      (u_rotator_gate.enable),
     .gated_clk (rotator_clk)
   );
 
@@ -46,6 +48,7 @@ module peel_clock_gate_tb;
     .rst       (rst),
     .scan_en   (scan_en),
     .enable    (u_vector_gate.enable),
+    .work      (u_vector_gate.enable),
     .gated_clk (vector_clk)
   );
 
@@ -54,6 +57,7 @@ module peel_clock_gate_tb;
     .rst       (rst),
     .scan_en   (scan_en),
     .enable    (u_linear_gate.enable),
+    .work      (u_linear_gate.enable),
     .gated_clk (linear_clk)
   );
 
@@ -62,6 +66,7 @@ module peel_clock_gate_tb;
     .rst       (rst),
     .scan_en   (scan_en),
     .enable    (u_regression_gate.enable),
+    .work      (u_regression_gate.enable),
     .gated_clk (regression_clk)
   );
 
@@ -70,7 +75,112 @@ module peel_clock_gate_tb;
     .rst       (rst),
     .scan_en   (scan_en),
     .enable    (u_clock_gate.enable),
+    .work      (u_clock_gate.enable),
     .gated_clk (gated_clk)
+  );
+
+  // The gates below pass only the edges at which their registers load, and
+  // their work term restates each register's load condition from the RTL.
+  bind peel_mixer_lane peel_gate_check #(.RESET(1'b0)) u_hold_check (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .enable    (u_hold_gate.enable),
+    .work      (cand_start | last),
+    .gated_clk (hold_clk)
+  );
+
+  bind peel_sequencer peel_gate_check #(.RESET(1'b0)) u_gate_check (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .enable    (u_data_gate.enable),
+    .work      (command_take | (command_take & ~running) | prepared | (launch & launch_lane) |
+                (launch & (run_state == RUN_SLOTS)) | (fetch_state == FETCH_DATA) |
+                ((fetch_state == FETCH_CORRECT) & correct_done) | result_valid | peak_store),
+    .gated_clk (data_clk)
+  );
+
+  bind peel_capture_writer peel_gate_check #(.RESET(1'b0)) u_gate_check (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .enable    (u_data_gate.enable),
+    .work      ((s_axis_tready & storing) | store_beat | first_half | second_half),
+    .gated_clk (data_clk)
+  );
+
+  bind peel_cfo peel_gate_check #(.RESET(1'b0)) u_status_check (
+    .clk       (core_clk),
+    .rst       (core_reset),
+    .scan_en   (scan_en),
+    .enable    (u_status_source.gate.u_held_gate.enable),
+    .work      (u_status_source.start),
+    .gated_clk (u_status_source.held_clk)
+  );
+
+  bind peel_peak_interp peel_gate_check #(.RESET(1'b0)) u_gate_check (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .enable    (u_data_gate.enable),
+    .work      (magnitude_valid | (magnitude_valid && interior && better) | (magnitude_valid && grab) |
+                scanned | measured | linear_done | (curved && (curvature[18] || curvature == '0))),
+    .gated_clk (data_clk)
+  );
+
+  bind peel_raster_snap peel_gate_check u_gate_check (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .enable    (u_snap_gate.enable),
+    .work      (start || state != IDLE || done),
+    .gated_clk (snap_clk)
+  );
+
+  bind peel_regression peel_gate_check u_solver_check (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .enable    (u_solver_gate.enable),
+    .work      (solver_start || solver_busy || solve_done),
+    .gated_clk (solver_clk)
+  );
+
+  bind peel_capture_channel peel_gate_check #(.RESET(1'b0)) u_gate_check (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .enable    (u_high_gate.enable),
+    .work      (|output_valid),
+    .gated_clk (high_clk)
+  );
+
+  bind peel_zoom_buffers peel_gate_check #(.RESET(1'b0)) u_gate_check (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .enable    (u_write_gate.enable),
+    .work      (cand_start | (|lane_write)),
+    .gated_clk (write_clk)
+  );
+
+  bind peel_fine_bin peel_gate_check #(.RESET(1'b0)) u_candidate_check (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .enable    (u_candidate_gate.enable),
+    .work      (cand_start || read_enable),
+    .gated_clk (candidate_clk)
+  );
+
+  bind peel_back_end peel_gate_check #(.RESET(1'b0)) u_tail_check (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .enable    (u_tail_gate.enable),
+    .work      (bin_valid),
+    .gated_clk (tail_clk)
   );
 
   // CLOCKS
@@ -285,8 +395,9 @@ module peel_clock_gate_tb;
     for (int index = 0; index < registered && index < MAX_GATES; index++) begin
       $display("GATES %s: %0d edges in reset, %0d in shift, %0d with work, %0d held", names[index],
                reset_edges[index], scan_edges[index], work_edges[index], held_edges[index]);
-      if (reset_edges[index] == 0 || scan_edges[index] == 0 || held_edges[index] == 0) begin
-        $display("GATES FAIL %s was not checked in reset, in shift and while idle", names[index]);
+      if ((resets[index] && reset_edges[index] == 0) || scan_edges[index] == 0 || held_edges[index] == 0 ||
+          work_edges[index] == 0) begin
+        $display("GATES FAIL %s was not checked in reset, in shift, at work and while idle", names[index]);
         unchecked++;
       end
     end

@@ -1,6 +1,6 @@
 package peel_gate_check_pkg;
 
-  localparam int MAX_GATES = 16;
+  localparam int MAX_GATES = 32;
 
   int registered = 0;
   int failures = 0;
@@ -9,12 +9,14 @@ package peel_gate_check_pkg;
   int scan_edges [MAX_GATES];
   int work_edges [MAX_GATES];
   int held_edges [MAX_GATES];
+  bit resets [MAX_GATES];
 
-  function automatic int register(input string name);
+  function automatic int register(input string name, input bit reset);
     int number;
     number = registered;
     if (number < MAX_GATES) begin
       names[number] = name;
+      resets[number] = reset;
     end
     registered++;
     return number;
@@ -22,11 +24,14 @@ package peel_gate_check_pkg;
 
 endpackage
 
-module peel_gate_check (
+module peel_gate_check #(
+  parameter bit RESET = 1'b1            // a reset clears registers behind the gate
+) (
   input logic clk,
   input logic rst,
   input logic scan_en,
   input logic enable,                   // the wrapper's enable pin
+  input logic work,                     // a register behind the gate loads at this edge
   input logic gated_clk
 );
 
@@ -37,18 +42,20 @@ module peel_gate_check (
   logic reset_before;
   logic scan_before;
   logic enable_before;
+  logic work_before;
   logic passed = 1'b0;
 
   initial begin
-    index = register($sformatf("%m"));
+    index = register($sformatf("%m"), RESET);
   end
 
   // The terms are taken before the edge, where the gate's latch closes.
   always @(posedge clk) begin
     armed <= 1'b1;
-    reset_before <= rst;
+    reset_before <= RESET & rst;
     scan_before <= scan_en;
     enable_before <= enable;
+    work_before <= work;
   end
 
   always @(posedge gated_clk) begin
@@ -57,11 +64,19 @@ module peel_gate_check (
 
   always @(negedge clk) begin
     if (armed && index < MAX_GATES) begin
-      if ((reset_before || scan_before) && !passed) begin
+      if ((reset_before || scan_before || work_before) && !passed) begin
         failures++;
         if (failures <= 20) begin
           $display("GATES FAIL %0.3f ns %s: edge held while %s", $realtime, names[index],
-                   reset_before ? "the reset was asserted" : "scan_en was high");
+                   reset_before ? "the reset was asserted" : scan_before ? "scan_en was high" :
+                   "a register behind the gate loads");
+        end
+      end
+      if (!(reset_before || scan_before || work_before) && passed) begin
+        failures++;
+        if (failures <= 20) begin
+          $display("GATES FAIL %0.3f ns %s: edge passed with no register behind the gate to load", $realtime,
+                   names[index]);
         end
       end
       if (!(reset_before || scan_before || enable_before) && passed) begin
