@@ -83,7 +83,7 @@ foreach iterm [$root getITerms] {
 }
 
 # Each clock gate moves to the middle of its flops, where its leaf starts,
-# and takes the SLVT flavour, as the other cells of the tree do.
+# and takes the SLVT flavour of the trunk and the heads.
 foreach gate $gates {
   $gate swapMaster [$db findMaster $cts_gate_cell]
   set loads {}

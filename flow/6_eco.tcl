@@ -16,7 +16,8 @@ odb::read_db $hold $out/6_eco_shift.odb
 set hold_block [[$hold getChip] getBlock]
 
 # Pins of each signal net, with the master, location and orientation of
-# their cells.
+# their cells. The flavours of a cell share their pins, so a flavour swap
+# leaves a net's wires as they are.
 proc net_signatures {block} {
   set result [dict create]
   foreach net [$block getNets] {
@@ -24,7 +25,8 @@ proc net_signatures {block} {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} footprint
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] $footprint \
         [$inst getLocation] [$inst getOrient]]
     }
     foreach bterm [$net getBTerms] { lappend terms [$bterm getName] }

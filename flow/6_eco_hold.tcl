@@ -43,6 +43,36 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { lappend before [list $inst [[$inst getMaster] getName]] }
 }
 
+# FLOP FLAVOUR
+# A flop whose launched paths keep setup margin on the extracted wires moves
+# to RVT, which draws less clock power, with the same footprint and pins.
+# RVT adds about 40 ps of clock-to-output at SS, and a little setup time.
+if {$mode eq "func"} {
+  set db [ord::get_db]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDFH|DFFHQN)x\d_ASAP7_75t_L$} $master]} continue
+    set launch 1e9
+    set capture 1e9
+    foreach pin [get_pins -of_objects [get_cells [string map {[ \[ ] \]} [$inst getName]]]] {
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || $slack eq "INF"} continue
+      switch [get_property $pin lib_pin_name] {
+        QN { set launch [expr {min($launch, $slack)}] }
+        D { set capture [expr {min($capture, $slack)}] }
+      }
+    }
+    if {$launch > $eco_rvt_launch_slack && $capture > $eco_rvt_capture_slack} {
+      regsub {_L$} $master _R flavour
+      $inst swapMaster [$db findMaster $flavour]
+      incr moved
+    }
+  }
+  puts "eco func: $moved flops moved to RVT"
+  report_worst_slack -max -digits 1
+}
+
 # SLEW
 # Slew limits are repaired on the extracted wires too, ahead of hold. A scan
 # link between two port leaves came out at 344 ps at SS against 320 on the

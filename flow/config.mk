@@ -10,27 +10,29 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 export TECH_LEF     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS    = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-                      $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+                      $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                      $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 export MACRO_LEFS   = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                       $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export MACRO_LIBS   = $(LIB_DIR)/fakeram_256x64.lib \
                       $(LIB_DIR)/fakeram7_128x64.lib
 
 # Liberty by corner and Vt; LVT is the main flavour and carries every flop
+# until the ECO stage, which moves the flops with setup margin to RVT
 cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
-export LIBS_SS = $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS)
-export LIBS_TT = $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT)
-export LIBS_FF = $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF)
+export LIBS_SS = $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS) $(call cell_libs,RVT,SS)
+export LIBS_TT = $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) $(call cell_libs,RVT,TT)
+export LIBS_FF = $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) $(call cell_libs,RVT,FF)
 
 # SYNTHESIS
 # Mapping uses the slow LVT views only. DFFHQx4 has no scan twin, so every
 # flop maps to DFFHQN and the scan pass swaps it for SDFH of the same drive.
 export SYNTH_LIBS    = $(call cell_libs,LVT,SS)
-export DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+export DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 export ABC_SCRIPT   ?= $(FLOW_HOME)/scripts/abc_area.script
 export TIE_HIGH      = TIEHIx1_ASAP7_75t_L H
 export TIE_LOW       = TIELOx1_ASAP7_75t_L L

@@ -10,7 +10,8 @@ def main():
     platform = os.environ["PLATFORM_DIR"]
     lefs = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
     gds_files = [os.path.join(platform, "gds", name) for name in
-                 ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds")]
+                 ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds",
+                  "asap7sc7p5t_28_R_220121a.gds")]
 
     # DEF with the LEF abstracts
     tech = kdb.Technology()

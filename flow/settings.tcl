@@ -74,7 +74,9 @@ set cts_port_inputs {s_axis_tdata* s_axis_tvalid peak_data* peak_valid cand_read
 set cts_port_outputs {s_axis_tready peak_ready cand_data* cand_valid retune_word* retune_valid}
 set cts_port_advance 25.0                    ;# ps at SS, port leaves ahead of the latest leaf
 set cts_port_setup_margin 40.0               ;# ps, input paths below advance plus this stay late
-set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# The tree below the heads is LVT, which takes about a seventh less energy a
+# clock edge than SLVT. It added 24 ps of insertion at SS at the tree stage.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 40
 set cts_cluster_diameter 50
 set cts_leaf_reach 35.0                       ;# um, leaf buffer to register
@@ -88,9 +90,10 @@ set hold_margin 10                           ;# ps, after the tree
 # the endpoints within 40 ps of failing (route-4); the ECO stage repairs the
 # rest on extracted delays.
 set route_hold_margin 7                      ;# ps, on global-route parasitics
-# Fill of both flavours, since an SLVT cell needs SLVT fill beside it.
+# Fill of every flavour, since an SLVT or RVT cell needs fill of its own
+# flavour beside it.
 set fill_cells {}
-foreach flavour {L SL} {
+foreach flavour {L SL R} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
@@ -98,3 +101,5 @@ foreach flavour {L SL} {
 
 # ECO
 set eco_hold_margin 5                        ;# ps, on extracted delays
+set eco_rvt_launch_slack 70.0                ;# ps at SS, a flop's paths from QN
+set eco_rvt_capture_slack 25.0               ;# ps at SS, its path into D
