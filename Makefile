@@ -3,7 +3,7 @@ include flow/config.mk
 OPENROAD = openroad -no_init -exit
 STAGE_TCL = flow/settings.tcl flow/libraries.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn place cts route eco finish slice_map check_floorplan early model cases bench xprop latency scan check_clock views test test_bench test_mutants_coverage test_model test_xprop test_latency test_place test_early test_check_floorplan test_scan paths picture vt_mix signoff clean FORCE check_slices gates test_gates check_views setup_classes reset_edges test_reset_edges test_bench_1v1 test_early_1v1
+.PHONY: all synth floorplan pdn place cts route eco finish slice_map check_floorplan early model cases bench xprop latency scan check_clock views test test_bench test_mutants_coverage test_model test_xprop test_latency test_place test_early test_check_floorplan test_scan paths picture vt_mix signoff clean FORCE check_slices gates test_gates check_views setup_classes reset_edges test_reset_edges test_bench_1v1 test_early_1v1 power_estimate ports test_ports power_limit
 .DELETE_ON_ERROR:
 
 all: place
@@ -218,6 +218,23 @@ reset_edges:
 gates:
 	bash scripts/check_clock_gates.sh
 
+# Every output port in every cycle of each bench run, at both periods, against
+# the RTL of release 1.1: make ports [PORTS_OPTIONS="-o folder -m cand_valid"]
+ports:
+	bash scripts/check_ports.sh $(PORTS_OPTIONS)
+
+test_ports: ports
+
+# Standard-cell power of the sign-off power check against its limit
+power_limit:
+	python3 scripts/check_power.py $(or $(REPORT),build/signoff/$(SIGNOFF_NAME)/report.json) $(GRADE)
+
+# Standard-cell power of a placed or tree-stage database on the workload, an
+# estimate of the project's own: make power_estimate [DATABASE=...] [OUT=...]
+power_estimate:
+	$(GRADE_ENV) DATABASE=$(or $(DATABASE),$(BUILD)/5_cts.odb) OUT=$(or $(OUT),build/verif/power_estimate) \
+	  bash scripts/power_estimate.sh
+
 # CI
 # Each step runs even when an earlier one fails, and the closing line counts
 # them.
@@ -281,6 +298,6 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/7_finish.odb
 	signoff run signoff/peel_cfo.toml -D grade=$(GRADE) -j 10 $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME); \
 	  status=$$?; \
-	  $(MAKE) -k --no-print-directory xprop latency gates reset_edges check_floorplan check_slices scan check_clock check_views || status=1; \
+	  $(MAKE) -k --no-print-directory power_limit xprop latency gates ports reset_edges check_floorplan check_slices scan check_clock check_views || status=1; \
 	  $(MAKE) --no-print-directory vt_mix DATABASE=$(BUILD)/7_finish.odb || status=1; \
 	  exit $$status
