@@ -270,7 +270,56 @@ the standard cells, and 12.3 mW of it in their flops.
 Plan per contributor
 --------------------
 
-(plan follows)
+The target is 3.53 mW less at 1v1 and 3.20 mW less at 1v0. The table
+above puts most of the recoverable power in flops that are clocked while
+they have nothing to load, and in the clock pins and leaf wires behind
+them. A clocked flop that holds its value draws about 1.45 uW at 1v1, and
+its share of the leaf buffers and wires about 0.44 uW more. We estimate
+each change's saving as its flops times 1.89 uW times the share of the
+workload's edges that it takes away. The share of edges that each gate
+passes comes from the RTL on the locked workload (``make gate_duty
+GRADE=1v1``, a count of every gate's enable in the simulation).
+
+=================================  =====  ============  =============  ==========
+change                             flops  edges before  edges after    saving mW
+=================================  =====  ============  =============  ==========
+sequencer data words               511    1.000         0.006          0.96
+lanes: candidate word, dumped sums 312    0.80          0.026          0.46
+solver, off the regression's gate  493    0.507         0.040          0.44
+capture writer beat and bank word  201    1.000         0.109          0.34
+peak interpolation data            166    1.000         0.017          0.31
+raster snap                        128    1.000         0.221          0.19
+status handshake held word         99     1.000         0.014          0.18
+channels' high samples             128    1.000         0.384          0.15
+zoom buffers' write registers      53     1.000         0.098          0.09
+fine bin's candidate registers     40     1.000         0.098          0.07
+back end's tail registers          33     1.000         0.012          0.06
+flops with setup margin to RVT     9917                                0.55
+clock tree below the heads to LVT  531                                 0.35
+total                                                                  4.15
+=================================  =====  ============  =============  ==========
+
+- The port registers that launch ``cand_data`` and ``retune_word`` stay on
+  the free clock, since the tree launches them from the early port heads
+  that the output budgets need. The sequencer's other wide words (the
+  configuration, the lane and engine words, the fetch and correction
+  words, ``table_write_data``) load on 0.6% of the edges and take one gate.
+- The regression and the CORDICs are gated already. The solver, though,
+  had the regression's clock in 51% of the cycles and works in 4%, so it
+  takes a gate of its own off the free clock.
+- The mixer lanes and the fine-bin rotator work in every cycle that their
+  gates pass. Only the lanes' candidate word and dumped sums load rarely.
+- RVT flops draw less clock power than LVT. On the routed layout of 1.1,
+  9,917 of the 9,924 flops kept 70 ps of setup from ``QN`` and 25 ps into
+  ``D`` at SS, and the power check's own inputs gave 0.70 mW less at TT
+  with all of them RVT (``report_power`` on the run's database,
+  parasitics and activity). The gated flops will save less of it.
+- An LVT ``BUFx8`` takes about 14% less energy a clock edge than the SLVT
+  one at TT, and is about 9 ps slower at SS.
+- Hold buffers draw 0.27 mW in all, and restitching cannot recover much.
+  The 188 hold buffers more than trial 1v1-b were not traced further.
+- The ring node, the capture channels' read registers and the mixer and
+  rotator datapaths work in every cycle that they are clocked.
 
 Checks
 ------
