@@ -336,6 +336,26 @@ foreach head $heads {
 }
 puts "clock tree: $moved registers moved to a nearer leaf"
 
+# A leaf buffer that lost every register goes, and so does a branch buffer
+# left with nothing below it, since their nets have no wire to extract.
+set removed 0
+while 1 {
+  set empty {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clk(buf|load)} [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1} { lappend empty [list $inst $net] }
+  }
+  if {![llength $empty]} break
+  foreach entry $empty {
+    lassign $entry inst net
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+  }
+}
+puts "clock tree: $removed buffers without loads removed"
+
 # SRAM CLOCK PINS
 # Each SRAM gets a clock buffer of its own, fed from the head of the leaf tree
 # nearest to it among those of its old net (an ungated head for core_clk, the

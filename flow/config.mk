@@ -24,9 +24,12 @@ cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
-export LIBS_SS = $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS) $(call cell_libs,RVT,SS)
-export LIBS_TT = $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) $(call cell_libs,RVT,TT)
-export LIBS_FF = $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) $(call cell_libs,RVT,FF)
+# RVT is read for the flops alone. Its fast views of the simple cells lack
+# timing groups that the slow views have, and no stage uses those cells.
+rvt_flops = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+export LIBS_SS = $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS) $(call rvt_flops,SS)
+export LIBS_TT = $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT) $(call rvt_flops,TT)
+export LIBS_FF = $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) $(call rvt_flops,FF)
 
 # SYNTHESIS
 # Mapping uses the slow LVT views only. DFFHQx4 has no scan twin, so every

@@ -100,6 +100,9 @@ foreach flavour {L SL R} {
 }
 
 # ECO
-set eco_hold_margin 5                        ;# ps, on extracted delays
+# Sign-off times each port against a register at the corner's mean clock
+# arrival, which came out 7.5 ps later at FF than the flow's own choice
+# across SS and FF on scan_in[6] (signoff-1v1-8a). The margin covers that.
+set eco_hold_margin 12                       ;# ps, on extracted delays
 set eco_rvt_launch_slack 70.0                ;# ps at SS, a flop's paths from QN
 set eco_rvt_capture_slack 25.0               ;# ps at SS, its path into D
