@@ -3,7 +3,7 @@ include flow/config.mk
 OPENROAD = openroad -no_init -exit
 STAGE_TCL = flow/settings.tcl flow/libraries.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn place cts route eco finish slice_map check_floorplan early model cases bench xprop latency scan check_clock views test test_bench test_mutants_coverage test_model test_xprop test_latency test_place test_early test_check_floorplan test_scan paths picture vt_mix signoff clean FORCE check_slices gates test_gates check_views setup_classes reset_edges test_reset_edges test_bench_1v1 test_early_1v1 power_estimate ports test_ports power_limit gate_duty
+.PHONY: all synth floorplan pdn place cts route eco finish slice_map check_floorplan early model cases bench xprop latency scan check_clock views test test_bench test_mutants_coverage test_model test_xprop test_latency test_place test_early test_check_floorplan test_scan paths picture vt_mix signoff clean FORCE check_slices gates test_gates check_views setup_classes reset_edges test_reset_edges test_bench_1v1 test_early_1v1 power_estimate ports test_ports power_limit gate_duty flavour_power
 .DELETE_ON_ERROR:
 
 all: place
@@ -228,6 +228,12 @@ test_ports: ports
 # Share of the workload's edges that each clock gate passes, from the RTL
 gate_duty:
 	$(GRADE_ENV) bash scripts/gate_duty.sh
+
+# Power of a sign-off run's database with its RVT flops back to LVT, then its
+# LVT clock buffers back to SLVT, on the run's parasitics and activity
+flavour_power:
+	RUN=$(or $(RUN),build/signoff/$(SIGNOFF_NAME)) $(OPENROAD) scripts/flavour_power.tcl > $(BUILD)/flavour_power.log 2>&1; \
+	  grep -E "^FLAVOUR|Error" $(BUILD)/flavour_power.log; grep -q "^FLAVOUR" $(BUILD)/flavour_power.log
 
 # Standard-cell power of the sign-off power check against its limit
 power_limit:

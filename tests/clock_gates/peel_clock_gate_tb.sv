@@ -90,6 +90,14 @@ module peel_clock_gate_tb;
     .gated_clk (hold_clk)
   );
 
+  // The hold gate also passes the cand_start edges, at which the dumped sums
+  // must keep their value.
+  bind peel_decimator peel_load_check #(.WIDTH(46)) u_load_check (
+    .clk   (hold_clk),
+    .load  (last),
+    .value ({hold_i, hold_q})
+  );
+
   bind peel_sequencer peel_gate_check #(.RESET(1'b0)) u_gate_check (
     .clk       (clk),
     .rst       (rst),

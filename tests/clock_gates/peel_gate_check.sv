@@ -100,3 +100,36 @@ module peel_gate_check #(
   end
 
 endmodule
+
+// A register behind a gate that passes more than its own loads must still
+// change only at those loads.
+module peel_load_check #(
+  parameter int WIDTH = 1
+) (
+  input logic             clk,            // the register's gated clock
+  input logic             load,
+  input logic [WIDTH-1:0] value
+);
+
+  import peel_gate_check_pkg::*;
+
+  logic [WIDTH-1:0] held;
+  logic load_before;
+  logic armed = 1'b0;
+
+  always @(posedge clk) begin
+    armed <= 1'b1;
+    held <= value;
+    load_before <= load;
+  end
+
+  always @(negedge clk) begin
+    if (armed && !load_before && value !== held) begin
+      failures++;
+      if (failures <= 20) begin
+        $display("GATES FAIL %0.3f ns %m: the register changed at an edge without its load", $realtime);
+      end
+    end
+  end
+
+endmodule
