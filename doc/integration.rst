@@ -8,15 +8,16 @@ one layout: ``core_clk`` at 1,105.92 MHz (grade 1v0) or 1,228.80 MHz (grade
 layout into ``build/views/1v1/`` (another folder with ``VIEWS=...``), and
 ``make check_views`` holds them to the layout and to flat timing. Only the
 SDC files and the sign-off figures differ between the grades. The views and
-the figures below come from the layout of release 1.1 (sign-off runs 1v1-7
-and 1v0-7, views written by each run's ``make signoff``) unless another run
+the figures below come from the layout of release 1.2 (sign-off runs 1v1-8
+and 1v0-8, views written by each run's ``make signoff``) unless another run
 is named.
 
-The outline, the signal pins and the supply pins are those of release 1.0:
-the LEF of release 1.1 has the same size and the same 418 pins, VDD and VSS
-included, shape for shape, as the LEF of release 1.0 (sign-off run 6),
-compared pin by pin. A chip built for release 1.0 takes either grade of
-release 1.1 without a change to its floorplan or its grid.
+The outline, the signal pins and the supply pins are those of release 1.0.
+The LEF of release 1.2 equals the LEF of release 1.1 (sign-off run 1v1-7)
+in its size, its 418 pins, VDD and VSS included, and every obstruction,
+shape for shape (``scripts/compare_lef.py``), and the LEF of release 1.1
+has the pins of release 1.0's. A chip built for release 1.1 takes release
+1.2 with new timing and power views and nothing else.
 
 Views
 -----
@@ -165,7 +166,7 @@ Every M9 strap must be fed. Static IR drop inside the macro is limited to
 2% of each rail by the specification, counted from the M9 straps with
 2.5 mW for each active SRAM. The figures below are at TT with the
 workload's power and every M9 strap held at the supply (sign-off runs
-1v1-7 and 1v0-7). The worst node of both rails at both grades is the zoom
+1v1-8 and 1v0-8). The worst node of both rails at both grades is the zoom
 buffer SRAM ``buffer[1]``.
 
 .. list-table::
@@ -177,18 +178,24 @@ buffer SRAM ``buffer[1]``.
      - VSS drop
      - VDD drop
    * - 1v0 (1,105.92 MHz)
-     - 71.1 mW
-     - 102 mA
+     - 66.6 mW
+     - 95 mA
      - 1.35% (9.4 mV)
      - 1.33% (9.3 mV)
    * - 1v1 (1,228.80 MHz)
-     - 76.3 mW
-     - 109 mA
+     - 71.4 mW
+     - 102 mA
      - 1.43% (10.0 mV)
      - 1.41% (9.8 mV)
 
-Of the power at 1v1, the SRAMs take 41.0 mW, registers 16.6 mW, other logic
-11.8 mW and the clock tree 6.8 mW (leakage, 1.1 mW, is inside these). The
+Of the power at 1v1, the SRAMs take 41.0 mW, registers 13.4 mW, other logic
+11.9 mW and the clock tree and gates 5.0 mW (leakage, 1.1 mW, is inside
+these). The standard cells draw 30.3 mW at 1v1 and 27.6 mW at 1v0, 4.9 and
+4.5 mW less than in release 1.1, from clock gates on idle registers, RVT
+flops and an LVT clock tree (``runs/power_2.rst``). The SRAMs' share is the
+specification's 2.5 mW each plus the SRAM model's clock-pin energy, and it
+did not change, so no part of the change in total power rests on the SRAM
+model. The IR drop did not move either: its worst node is at an SRAM. The
 drops of the levels add, so the chip's grid must keep its own drop up to the
 M9 straps within the chip's total budget less 2%; the macro's share is at
 most 1.43%. Inside the macro, straps on M8 over every SRAM carry both
@@ -221,38 +228,40 @@ registers, which sign-off gives.
      - ``ring_clk`` earliest (ps)
      - ``ring_clk`` latest (ps)
    * - SS
-     - 231.2
-     - 289.5
-     - 262.8
-     - 81.2
-     - 102.4
+     - 270.8
+     - 328.0
+     - 299.5
+     - 112.5
+     - 148.6
    * - TT
-     - 183.0
-     - 236.0
-     - 207.8
-     - 62.6
-     - 81.8
+     - 214.0
+     - 256.0
+     - 233.4
+     - 82.2
+     - 115.1
    * - FF
-     - 157.3
-     - 208.1
-     - 178.6
-     - 52.1
-     - 70.9
+     - 180.7
+     - 217.1
+     - 197.2
+     - 64.9
+     - 96.5
 
-The earliest and latest figures are the Liberty's, from the views of grade
-1v1, and the same at 1v0. The skew of ``core_clk`` over all its sinks, SRAM
-clock pins included, is 49.0 ps at SS, 46.2 ps at TT and 45.4 ps at FF
-against the limit of 80 ps, and its insertion is 297.5, 241.5 and 211.9 ps
+The earliest and latest figures are those of ``make check_clock`` on the
+extracted layout (sign-off run 1v1-8, the same at 1v0), SRAM clock pins
+included. The clock tree arcs of the 1.2 Liberty views were not compared
+with them. The skew of ``core_clk`` over all its sinks, SRAM
+clock pins included, is 57.2 ps at SS, 42.0 ps at TT and 36.3 ps at FF
+against the limit of 80 ps, and its insertion is 328.0, 256.0 and 217.1 ps
 against 350 ps, with a BUFx4_ASAP7_75t_L driving the pin (``make
-check_clock`` in sign-off runs 1v1-7 and 1v0-7). The earliest sink at SS is
-``u_front_end.u_capture_writer.beat_count[6]_reg`` and the latest
-``correct_word[5]_reg``.
+check_clock`` in sign-off runs 1v1-8 and 1v0-8). The earliest sink at SS is
+the candidate table's SRAM and the latest a ``table_write_data`` register
+behind the sequencer's clock gate.
 
 In the functional mode the 329 registers on the ``core_clk`` port paths lie
-within 19.5 ps of the mean arrival at SS (22.9 ps at FF), against 5% of the
+within 28.8 ps of the mean arrival at SS (20.0 ps at FF), against 5% of the
 period (40.7 ps at 1v1). In the shift mode every scan flop on ``core_clk``
-is a port register, and these lie within 27.8 ps of it at SS (sign-off run
-1v1-7).
+is a port register, and these lie within 28.8 ps of it at SS (sign-off run
+1v1-8).
 
 Resets
 ------
@@ -360,9 +369,9 @@ against the 2 ps that the check allows (views of both grades).
 The SDC of each mode needs no Tcl of the project's own. A fresh OpenSTA
 session with the kit's Liberty, ``peel_cfo.v``, ``peel_cfo.spef`` and either
 SDC reads them without a message, leaves no endpoint unconstrained, and
-gives setup and hold slack close to sign-off's at SS: 21.9 and 23.0 ps with
-the SDC of grade 1v1, against 22.7 ps of setup in sign-off run 1v1-7, and
-112.3 ps of setup at grade 1v0 against 113.1 ps in run 1v0-7.
+gives setup and hold slack close to sign-off's at SS: 28.0 and 25.1 ps with
+the SDC of grade 1v1, against 27.9 ps of setup in sign-off run 1v1-8, and
+118.4 ps of setup at grade 1v0 against 118.3 ps in run 1v0-8.
 The netlist keeps the tap, fill and decap cells, which have no Liberty and
 are linked as black boxes without pins.
 
@@ -400,8 +409,10 @@ below.
 then its flops in order from ``scan_in`` to ``scan_out``, under the names of
 the netlist. The clock tree stage stitches the chains again by clock leaf
 (``5_cts_scan_chains.txt``), so their lengths and order belong to one
-layout. The figures above are those of release 1.1, whose chains ``make
-scan`` shifted through in sign-off runs 1v1-7 and 1v0-7.
+layout. The lengths and ``scan_out`` polarity above are those of releases
+1.1 and 1.2 alike; the order of the flops within the chains is new in 1.2,
+and ``peel_cfo_scan_chains.txt`` of the 1.2 views gives it. ``make scan``
+shifted through every chain in sign-off runs 1v1-8 and 1v0-8.
 
 Slice placement
 ---------------
@@ -424,7 +435,7 @@ Not checked
 -----------
 
 - The DRC deck of the sign-off command examined 52 of the die's 260
-  windows in sign-off runs 1v1-7 and 1v0-7. The others were not checked.
+  windows in sign-off runs 1v1-8 and 1v0-8. The others were not checked.
 - The SRAMs have no layout in the kit, so their cells in the GDS are empty,
   and their timing views are typical only. Figures that rest on them are
   estimates.

@@ -361,6 +361,51 @@ stage. DRC is the detailed router's count at the end of routing.
      - 0
      - 8,410 cells, 23,830 core
      - ``signoff_4.rst``
+   * - trial-8a
+     - RTL with 10 of the 17 new clock gates, LVT tree below the heads, through the tree (insertion estimated 409.9 ps at SS from placement, read against the 350 ps limit before the same estimate of 1.1's tree, 400.9 ps, was known; stopped in routing)
+     - +0.1
+     - 0
+     - +7.9
+     -
+     -
+     -
+     - ``power_2.rst``
+   * - trial-8b
+     - the same with the SLVT tree, through the tree (insertion estimated 385.7 ps; stopped in routing for the clean builds)
+     - +0.0
+     - 0
+     - +9.8
+     -
+     -
+     -
+     - ``power_2.rst``
+   * - place-8a, cts-8a, route-8a, eco-8a, signoff-1v1-8a, signoff-1v0-8a
+     - flow of df90ec0 from a clean build (two builds, one per grade), whole sign-off: hold missed by 1.6 ps at FF on one scan input, ``check_clock`` and ``check_floorplan`` failed; standard cells 30.350 mW (1v1) and 27.558 mW (1v0), under their limits
+     - +32.6 (1v1), +123.0 (1v0)
+     - 0
+     - -1.6
+     - 0
+     - 0
+     - 8,470 cells, 23,830 core
+     - ``signoff_5.rst``
+   * - place-8, cts-8, route-8, eco-8, finish-8, signoff-1v1-8, signoff-1v0-8
+     - flow of aee7c39 from a clean build (two builds, one per grade, the same databases), whole sign-off of each grade (SIGNOFF PASS, 28 checks each, lock compared), every project check passing; standard cells 30.349 mW (1v1) and 27.558 mW (1v0)
+     - +27.9 (1v1), +118.3 (1v0)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 8,475 cells, 23,830 core
+     - ``signoff_5.rst``, ``power_2.rst``
+   * - release-1v1-8, release-1v0-8
+     - release run of each grade on the layout of signoff-1v1-8 and signoff-1v0-8
+     - +27.9 (1v1), +118.3 (1v0)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 8,475 cells, 23,830 core
+     - ``signoff_5.rst``
 
 place-3, cts-2 and route-3 ran the flow of commit 704145e. The earlier runs
 used the working flow of the same afternoon. place-4 to eco-3 ran the flow
@@ -375,5 +420,7 @@ flow stages of both ran at eight threads.
 
 Release 1.0 is commit e9b05ec, signed off by signoff-6 (flow of d149de6).
 Release 1.1 signs off grades 1v1 and 1v0 by signoff-1v1-7, signoff-1v0-7,
-release-1v1 and release-1v0 (flow of 5082366). The 1v1 trials and the signoff-7 rows ran
+release-1v1 and release-1v0 (flow of 5082366).
+Release 1.2 signs them off by signoff-1v1-8, signoff-1v0-8, release-1v1-8
+and release-1v0-8 (flow of aee7c39). The 1v1 trials and the signoff-7 rows ran
 their flow stages at eight threads, two runs side by side.

@@ -16,24 +16,29 @@ A scan of 128 candidates takes 66.7 us at 1v0 and 60.0 us at 1v1.
 
 ## Releases
 
-Release 1.1 is the commit that last changed this paragraph. It adds grade
-1v1 and signs off both grades on one new layout. Its figures come from two
-whole `make signoff` runs, one per grade (`GRADE=1v1`, `GRADE=1v0`), each
-started from a clean build of commit 73a9db2 in a clone of its own. Both
-failed one slew limit on the extracted wires; the ECO stage then gained a
-slew repair (commit 5082366), both builds ran again from that stage, and
-sign-off runs 1v1-7 and 1v0-7 ended in SIGNOFF PASS with the pending list
-empty, and every project check passed on the layout (`runs/signoff_4.rst`).
-The two builds wrote the same databases byte for byte. The release run of
-each grade (`signoff run signoff/peel_cfo.toml -D grade=GRADE --release`) on
-that layout ended in SIGNOFF PASS with 29 checks passed, the lock compared
-and nothing open or unrun. CI (`.ci/run` on a clean clone of commit
-5082366, whose later commits change only records and documents) passed 13
-of 13 steps in 17 minutes.
+Release 1.2 recovers standard-cell power at both grades as a drop-in for
+1.1: the same LEF, ports, function and cycle behaviour, with new timing and
+power views. Its flow is commit aee7c39; its records, documents and two
+later test additions are in the commits after it, up to the one that last
+changed this paragraph. Its figures come from two whole `make signoff`
+runs, one per grade, each started from a clean build of commit aee7c39 in
+a clone of its own (sign-off runs 1v1-8 and 1v0-8, `runs/signoff_5.rst`),
+and from each grade's release run on that layout. A first pair of clean
+builds, of commit df90ec0, missed one hold endpoint by 1.6 ps and failed
+two of the project's checks; the fixes are in aee7c39, and both builds were
+started again from clean (`runs/signoff_5.rst`).
+
+    git checkout aee7c39 && make signoff GRADE=1v1 SIGNOFF_FLAGS=--record
+    git checkout aee7c39 && make signoff GRADE=1v0 SIGNOFF_FLAGS=--record
+
+Release 1.1 is the flow of commit 5082366, with its records up to commit
+4f9df81, signed off by runs 1v1-7 and 1v0-7 (`runs/signoff_4.rst`). It
+stays buildable from its own commit:
+
+    git checkout 5082366 && make signoff GRADE=1v1 SIGNOFF_FLAGS=--record
 
 Release 1.0 is commit e9b05ec, signed off at 1,105.92 MHz by sign-off run 6
-(flow of commit d149de6, `runs/signoff_3.rst`). It stays buildable from its
-own commit:
+(flow of commit d149de6, `runs/signoff_3.rst`):
 
     git checkout e9b05ec && make signoff SIGNOFF_FLAGS=--record
 
@@ -61,47 +66,65 @@ built for the other one.
 
 ## Targets and results
 
-Figures of release 1.1 come from sign-off runs 1v1-7 and 1v0-7 (flow of
-commit 5082366, `runs/signoff_4.rst`), those of release 1.0 from sign-off
-run 6 (flow of d149de6, `runs/signoff_3.rst`). Checks on the layout alone
-(clock tree, scan, slices, floorplan, Vt mix) give one figure for both
-grades of 1.1.
+Figures of release 1.2 come from sign-off runs 1v1-8 and 1v0-8 (flow of
+commit aee7c39, `runs/signoff_5.rst`, `runs/power_2.rst`), those of release
+1.1 from runs 1v1-7 and 1v0-7 (flow of 5082366, `runs/signoff_4.rst`) and
+those of release 1.0 from run 6 (flow of d149de6, `runs/signoff_3.rst`).
+Checks on the layout alone (clock tree, scan, slices, floorplan, Vt mix)
+give one figure for both grades of a release.
 
-| Target | Limit | Release 1.0 (run 6) | 1.1, grade 1v0 (run 1v0-7) | 1.1, grade 1v1 (run 1v1-7) |
-|---|---|---|---|---|
-| `core_clk` period | 904.2 ps (1v0), 813.8 ps (1v1) | 904.2 ps | 904.2 ps | 813.8 ps |
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 27 checks (lock not applicable in the clone) | PASS, 27 checks (lock not applicable in the clone) |
-| Setup, every mode and corner | WNS >= 0 | +63.8 ps | +113.1 ps | +22.7 ps |
-| Hold, every mode and corner | WNS >= 0 | +5.3 ps | +5.9 ps | +5.9 ps |
-| Static IR drop | <= 2% per rail | VSS 1.89%, VDD 1.40% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% |
-| Power (workload, TT) | | 70.8 mW | 71.1 mW | 76.3 mW |
-| `core_clk` insertion | <= 350 ps at every corner | 295.6 / 238.8 / 208.9 ps | 297.5 / 241.5 / 211.9 ps (SS / TT / FF) | same layout |
-| `core_clk` skew | <= 80 ps at every corner | 64.0 / 50.8 / 43.6 ps | 49.0 / 46.2 / 45.4 ps | same layout |
-| Throughput | <= 576 cycles per candidate | 550.48 | 550.48 | 550.48 |
-| Outline | die <= 25,220 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 |
-| Cells in the final layout | 100,000 ceiling | 56,579 (54,284 synthesized) | 56,940 (54,313 synthesized) | same layout |
-| SLVT share | <= 35% of cells | 1.0% (558) | 1.0% (575 of 56,940) | same layout |
-| Hold buffers | | 1,949 | 2,177 (2,109 after the tree, 49 at global route, 19 in the ECO stage) | same layout |
-| Sliced registers on their sites | within 1 um | 4,524 of 4,524 | 4,524 of 4,524 | same layout |
-| Scan chains | shift through every chain | 8 of 8 | 8 of 8 | same layout |
-| Handshake ports around each reset | the interface's edges | not checked | 17 of 17 cases | same RTL |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 |
-| Supply pins | unchanged from 1.0 | | 418 of 418 LEF pins equal to 1.0's, VDD and VSS included | same layout |
+| Target | Limit | 1.0 (run 6) | 1.1, 1v0 (run 1v0-7) | 1.1, 1v1 (run 1v1-7) | 1.2, 1v0 (run 1v0-8) | 1.2, 1v1 (run 1v1-8) |
+|---|---|---|---|---|---|---|
+| `core_clk` period | 904.2 ps (1v0), 813.8 ps (1v1) | 904.2 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 27 checks | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks |
+| Release run | SIGNOFF PASS, nothing open | | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
+| Setup, every mode and corner | WNS >= 0 | +63.8 ps | +113.1 ps | +22.7 ps | +118.3 ps | +27.9 ps |
+| Hold, every mode and corner | WNS >= 0 | +5.3 ps | +5.9 ps | +5.9 ps | +8.0 ps | +8.0 ps |
+| Standard-cell power (workload, TT) | 1.2: <= 90% of 1.1 (28.82 mW at 1v0, 31.76 mW at 1v1) | | 32.02 mW | 35.29 mW | 27.56 mW | 30.35 mW |
+| Power (workload, TT) | | 70.8 mW | 71.1 mW | 76.3 mW | 66.6 mW | 71.4 mW |
+| Static IR drop | <= 2% per rail | VSS 1.89%, VDD 1.40% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% |
+| `core_clk` insertion, SS / TT / FF | <= 350 ps at every corner | 295.6 / 238.8 / 208.9 ps | 297.5 / 241.5 / 211.9 ps | same layout | 328.0 / 256.0 / 217.1 ps | same layout |
+| `core_clk` skew, SS / TT / FF | <= 80 ps at every corner | 64.0 / 50.8 / 43.6 ps | 49.0 / 46.2 / 45.4 ps | same layout | 57.2 / 42.0 / 36.3 ps | same layout |
+| Throughput | <= 576 cycles per candidate | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 |
+| Outline | die <= 25,220 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 |
+| Cells in the final layout | 100,000 ceiling | 56,579 (54,284 synthesized) | 56,940 (54,313 synthesized) | same layout | 57,650 (54,472 synthesized) | same layout |
+| SLVT share | <= 35% of cells | 1.0% (558) | 1.0% (575 of 56,940) | same layout | 0.1% (63 of 57,650; 9,923 RVT flops) | same layout |
+| Hold buffers | | 1,949 | 2,177 (2,109 after the tree, 49 at global route, 19 in the ECO stage) | same layout | 2,559 (2,363, 149, 47) | same layout |
+| Sliced registers on their sites | within 1 um | 4,524 of 4,524 | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout |
+| Scan chains | shift through every chain | 8 of 8 | 8 of 8 | same layout | 8 of 8 | same layout |
+| Handshake ports around each reset | the interface's edges | not checked | 17 of 17 cases | same RTL | 17 of 17 cases | same RTL |
+| Ports against 1.1 | every port in every cycle | | | | 24 of 24 bench runs equal | same RTL |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 |
+| Supply pins and LEF | unchanged | | 418 of 418 LEF pins equal to 1.0's | same layout | LEF equal to 1.1's, shape for shape | same layout |
 
 Insertion and skew come from `make check_clock`, the Vt share from
 `make vt_mix`, sliced registers from `make check_slices`, the scan shift
-from `make scan`, and the reset edges from `make reset_edges`, each run by
-the grade's `make signoff`. Power and IR drop are estimates, since the
-SRAMs have typical views only and 2.5 mW each. Grade 1v1 keeps 22.7 ps of
-setup at the `retune_valid` output and grade 1v0 113.1 ps.
+from `make scan`, the reset edges from `make reset_edges`, the ports from
+`make ports` and the standard-cell power from `make power_limit`, each run
+by the grade's `make signoff`. Power and IR drop are estimates, since the
+SRAMs have typical views only and 2.5 mW each. In release 1.2 the worst
+setup path is `s_axis_tvalid` into the capture writer's beat count (+27.9
+ps at 1v1), and the worst hold path `retune_ready` into its register at FF
+(+8.0 ps).
 
 ## Status
 
-The RTL is frozen but for one change of release 1.1: the capture writer's
-ready register resets to 1, so that `s_axis_tready` opens at the edge that
-the interface gives, as the other handshake ports do (found by the reset-edge
-check, `runs/reset_edges_1.rst`). The outline is fixed (`runs/outline.rst`),
-and since release 1.1 the floorplan sets it rather than deriving it from the
+The RTL is frozen but for two changes. Release 1.1 made the capture
+writer's ready register reset to 1, so that `s_axis_tready` opens at the
+edge that the interface gives, as the other handshake ports do (found by
+the reset-edge check, `runs/reset_edges_1.rst`). Release 1.2 adds 17 clock
+gates on data registers that the power report of 1.1 showed clocked while
+they had nothing to load (`runs/power_1.rst`): the sequencer's data words,
+the capture writer's beat and bank words, the status handshake's held
+word, the peak interpolation's data, the raster snap, the solver (off the
+regression's gate), the lanes' candidate word and dumped sums, the
+channels' high samples, the zoom buffers' write registers, the fine bin's
+candidate registers and the back end's tail registers. Each enable is the
+OR of its registers' load conditions, with the reset where a register
+behind it is cleared, and `scan_en` opens it. Every output port behaves as
+in 1.1 in every cycle of every locked bench run at both periods (`make
+ports`, `runs/ports_1.rst`). The outline is fixed (`runs/outline.rst`), and
+since release 1.1 the floorplan sets it rather than deriving it from the
 netlist's area.
 
 Closed: the specification, the reference model and its check, the RTL at
@@ -114,40 +137,63 @@ cause (`runs/grade_1.rst`). The power grid has supply straps over every SRAM
 wires and routes only the nets it touched. Make rebuilds a stage when the
 content of its inputs changes (`runs/rebuild_1.rst`). The hand-off views
 carry the sign-off derates and are held to the layout and to flat timing by
-`make check_views` (`doc/integration.rst`). Each of the project's own
-checks was seen to fail on a bad input (`runs/checks_1.rst`,
-`runs/reset_edges_1.rst`).
+`make check_views` (`doc/integration.rst`). The standard-cell power of
+release 1.2 is under 90% of 1.1's at both grades (`runs/power_2.rst`), and
+the split of 1.1's power by unit that led to the changes is in
+`runs/power_1.rst`. The ECO stage moves the flops with setup margin to RVT.
+Each of the project's own checks was seen to fail on a bad input
+(`runs/checks_1.rst`, `runs/reset_edges_1.rst`, `runs/ports_1.rst`,
+`runs/power_limit_1.rst`, `runs/power_estimate_1.rst`, and the clock-gate
+bench on RTL copies that lose an enable term, `runs/signoff_5.rst`).
 
 Open:
 - The DRC deck of the sign-off command examines 52 of the die's 260
   windows; the others were not checked.
-- Grade 1v1's setup margin is 22.7 ps, at the `retune_valid` output, whose
-  ready register drives four loads through its reset mask.
-- The port, scan-enable and SRAM hold classes still take most of the 2,177
-  hold buffers (`runs/hold_1.rst`), and the tree of release 1.1 needed 188
-  more than trial 1v1-b; the cause was not traced (`runs/signoff_4.rst`).
+- Grade 1v1's setup margin is 27.9 ps, at `s_axis_tvalid` into the capture
+  writer's beat count, and the output `retune_valid` keeps 32.1 ps.
+- The layout has 2,559 hold buffers, 382 more than release 1.1, in every
+  class (`runs/power_2.rst`). The gated leaves arrive later than the free
+  leaves and the port heads, and the capture writer's beat registers left
+  the early port heads for its gate; the classes were not traced to single
+  buffers. The tree of release 1.1 had needed 188 more than trial 1v1-b,
+  also untraced.
 - The detailed router of the ECO stage still works over the whole block
   (about 19 minutes) although it changes only the touched nets
   (`runs/eco_2.rst`); the full-route fallback (`ECO_FULL_ROUTE=1`) ran in
   no sign-off run.
-- The sign-off runs of release 1.1 ran from the ECO stage on builds that had
-  begun clean one commit earlier. A later clean build of 5082366 wrote the
-  same final database byte for byte, but its sign-off run did not end in
-  this session (`runs/signoff_4.rst`).
 - The handshake outputs pass a reset mask after their registers, and
   `cand_ready` and `retune_ready` reach their registers through a few gates
   (`doc/integration.rst`).
 - `test_mode` is read by no logic (listed with its reason).
-- Two mutants of the sign-off command's draw survive (the regression's
-  clock-gate enable during reset, and a clock gate's test enable). Neither
-  changes a port of the block, so no test of the sign-off bench can see
-  them. `make gates` catches both changes on the RTL, but it is the
-  project's own bench and not part of the command's mutant count.
+- Three mutants of the sign-off command's draw survive in release 1.2
+  (`runs/signoff_5.rst`): a clock gate's test enable, which `make gates`
+  catches; the lanes' dumped sums loading at every edge of their gate, which
+  `make gates` catches since commit 9ca7d47, after the final builds' commit;
+  and the lost reset of the peak interpolation's `done`, which no port and
+  no test of the project can see, since its next value in reset is 0 from
+  the second edge on.
+- No SRAM clock gate was added; the SRAM model's clock-pin energy stays in
+  the total power.
+- The project's power estimate (`make power_estimate`) was calibrated at
+  1v1 only, and neither it nor the sign-off figure counts glitches.
+- CI (`.ci/run`) was not run on a clean clone of release 1.2 before it
+  landed.
 - The SRAM views are typical only, and paths through them are estimates.
   The SRAM cells are empty in the GDS.
 - The shift mode has no Liberty model.
 - The clock check extracts the database again to hold the SPEF to it; a
   change to the finish stage's extraction must be made in the check too.
+
+## Release 1.2
+
+Release 1.2 contains the RTL with its clock gates, the testbench of 1.1,
+the constraints of both modes, the flow that rebuilds the one layout from a
+clean checkout, and the views of each grade that `make views GRADE=...`
+writes into `build/views/GRADE/`. Its LEF equals 1.1's shape for shape, so
+a chip that holds 1.1 takes 1.2 with new timing and power views: the
+standard cells draw 30.3 mW at 1v1 and 27.6 mW at 1v0, 14% less than in
+1.1, and the total is 71.4 and 66.6 mW (`doc/integration.rst`). The scan
+chains keep their lengths and polarity, with a new order within them.
 
 ## Release 1.1
 
@@ -211,7 +257,11 @@ off.
 | `make views`, `make check_views` | hand-off views of `GRADE` in `build/views/GRADE/`, and their check against the layout and flat timing |
 | `make check_clock`, `make scan`, `make check_slices`, `make reset_edges` | `core_clk` insertion and skew, the scan shift through every chain, the sliced registers on the final layout, and the handshake ports around each reset |
 | `make setup_classes DATABASE=...` | setup endpoints of a saved stage by cause |
-| `make signoff` | the whole flow, the complete sign-off run of `GRADE` (1v0 by default) and the project's own checks (`SIGNOFF_FLAGS=--record` writes the grade's rows of `runs/signoff.csv`) |
+| `make ports` | every output port in every cycle of each locked bench run at both periods, against the RTL of release 1.1 (commit 5082366) |
+| `make power_limit [REPORT=...]` | the standard-cell power of a sign-off report against 90% of release 1.1's (`flow/power_limits.txt`) |
+| `make power_estimate [DATABASE=...]` | the project's own estimate of the standard-cell power of a placed or tree-stage database on the workload |
+| `make gate_duty`, `make flavour_power` | the share of the workload's edges that each clock gate passes, and a sign-off run's power with its RVT flops and LVT tree buffers set back |
+| `make signoff` | the whole flow, the complete sign-off run of `GRADE` (1v0 by default) and the project's own checks, the power limit and the port comparison with 1.1 among them (`SIGNOFF_FLAGS=--record` writes the grade's rows of `runs/signoff.csv`) |
 
 A stage runs again when the content of its inputs changes, so a new
 checkout over a kept `build/` runs nothing. `build/` is scratch and never
