@@ -18,9 +18,9 @@ A scan of 128 candidates takes 66.7 us at 1v0 and 60.0 us at 1v1.
 
 Release 1.2 recovers standard-cell power at both grades as a drop-in for
 1.1: the same LEF, ports, function and cycle behaviour, with new timing and
-power views. Its flow is commit aee7c39; its records, documents and two
-later test additions are in the commits after it, up to the one that last
-changed this paragraph. Its figures come from two whole `make signoff`
+power views. Its flow is commit aee7c39; its records and documents, one
+check added to the clock-gate bench and one measuring script are in the
+commits after it, up to the one that last changed this paragraph. Its figures come from two whole `make signoff`
 runs, one per grade, each started from a clean build of commit aee7c39 in
 a clone of its own (sign-off runs 1v1-8 and 1v0-8, `runs/signoff_5.rst`),
 and from each grade's release run on that layout. A first pair of clean
