@@ -85,8 +85,10 @@ registers           16.248                13.721
 combinational       11.910                11.982
 ==================  ====================  ====================
 
-The 1.2 database is that of the first clean build (commit df90ec0), whose
-tree stage the final builds share but for one empty leaf buffer. The
+The 1.2 database is that of the first clean build (commit df90ec0). The
+final builds' tree stage differs from it by one removed leaf buffer and the
+repair after it (2,363 hold buffers against 2,376); the estimate was not run
+again on it. The
 estimate gave 4.26 mW less before the ECO stage, against 3.53 mW needed,
 so the builds went on to sign-off.
 
