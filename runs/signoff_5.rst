@@ -273,6 +273,12 @@ The recorded figures of both runs are the rows ``peel_cfo-1v1`` and
 ``peel_cfo-1v0`` of ``signoff.csv``; those of release 1.1 are in the same
 file at commit 4f9df81.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 9d94238 passed 13 of 13 steps in 19
+minutes.
+
 Not checked
 -----------
 
@@ -280,5 +286,4 @@ Not checked
 - Power and IR drop rest on 2.5 mW per SRAM and typical-only SRAM views.
 - The check added for mutant 103 came after the final builds' commit, so
   their ``make gates`` ran without it; it passed on the same RTL by itself.
-- CI (``.ci/run``) was not run on a clean clone in this session.
 
