@@ -5,6 +5,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below is a case that fails on the plan
 as first written, with its severity, the fix now in the specification, and the
 test or run that covers it. A second reading of the plan added S1 to S3.
+Row E1 is the functional change of release 1.3, made as an ECO on the layout
+of release 1.2.
 
 Each cover names the run in which it passed, or says that it has not run.
 Sign-off run 5 is the whole sign-off of the frozen RTL and its layout, and
@@ -153,3 +155,18 @@ has its own runs, trial-l4 and trial-l2.
        beats are discarded, and a capture stores the beats accepted after its
        command.
      - run ``stream`` in sign-off run 5
+   * - E1
+     - After a core reset, or a capture that a core reset cut short, START
+       runs on the banks' old or power-up contents, and the reference-clock
+       control applies the retune word that it gives. A slope clamped to 30
+       bits leaves as an ordinary retune word, and software cannot tell.
+     - serious
+     - START is accepted only while a full capture is stored
+       (``STATUS.captured``), and is rejected otherwise. STATUS bit 19
+       (``saturated``) shows that the last solve clamped A. B needs no flag,
+       since it cannot clamp unless A does.
+     - the model's own check, passed on the patched sources (the command
+       rules, and the flag in each solve of cases ``saturate``,
+       ``saturate_low``, ``saturate_first``, ``peaks2`` and ``pass2``). The
+       bench runs of the ECO configuration have not run in a sign-off run
+       yet.

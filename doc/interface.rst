@@ -406,6 +406,16 @@ Unused bits of a register read 0 and ignore writes.
    * - 18
      - pending
      - a command waits for, or is in, its transfer to the core
+   * - 19
+     - saturated
+     - the last solve clamped the slope A to 30 bits (new in release 1.3)
+
+The no_fit, offset_only and saturated bits are those of the last solve. In a
+two-pass run they show the first solve's flags from the first solve until the
+second one. A core reset clears them, and a ring reset does not change the
+core's flags. A clamped A leaves in the retune word as -2^29 or 2^29 - 1 like
+any other slope, and only ``saturated`` tells it apart. B cannot clamp unless A
+does (see the specification, section Regression), so it has no flag.
 
 Commands
 --------
@@ -427,15 +437,22 @@ command.
      - no capture and no run
      - the next 512 beats are stored; ``captured`` clears until the last
    * - START
-     - no capture and no run
+     - no capture, no run, and a full capture stored (``captured`` is 1, new
+       in release 1.3)
      - a run over the table's entries, with the configuration sent with it
    * - CLEAR
      - no run
      - the table is emptied and ``overflow`` clears
 
 A rejected command changes nothing and sets ``rejected``, which the next
-accepted command clears. A START without a full capture runs on whatever the
-banks hold.
+accepted command clears.
+
+New in release 1.3, a START without a full capture is rejected. This is the
+case after power-up, after a core reset and after a capture that a core reset
+cut short, so software issues CAPTURE first. Nothing runs, and the table,
+RETUNE, OFFSET and the flags of the last solve keep their values. Release 1.2
+ran such a START on whatever the banks held. ``captured`` stays 1 after a run,
+so a later START runs again on the same capture.
 
 Status reaches the ring by the same handshake in the other direction. The core
 sends a new snapshot of STATUS, RETUNE, OFFSET and PASS_CYCLES as soon as the

@@ -260,6 +260,22 @@ residual against baseband frequency in units of 2^-40, which is the negative
 of the reference clock's fractional error. B is the fitted residual at the
 capture's centre frequency LO, in NCO steps.
 
+Saturated flag (new in release 1.3). The solve reports a clamped slope: the
+flag is 1 when floor(an * 2^30 / det) lies outside [-2^29, 2^29 - 1], and 0
+after a solve with no fit or with the offset alone. STATUS shows it as
+``saturated`` beside the no-fit and offset-only flags, with the same rules.
+A saturated first solve still starts the second pass, and its correction
+uses the clamped A.
+
+B has no flag of its own, because it cannot clamp unless A does. The exact
+slope a = an / det and offset b = bn / det satisfy S0 * b + S1 * a = T0, so b
+is the weighted mean residual T0 / S0 less a times the weighted mean
+frequency S1 / S0. The residuals lie in [-2^29, 2^29) and the frequencies in
+[-2^21, 2^21). When A is not clamped, a lies in [-1/2, 1/2) residual steps per
+unit of x, so |B| is at most 2^29 + 2^20, under 2^30 and far inside 32 bits.
+The offset-only B, floor(T0 / S0), is a mean residual and stays within 2^29.
+The flag is therefore A's clamp alone.
+
 Second pass
 -----------
 
@@ -328,6 +344,13 @@ Run sequence
 
 Backpressure on ``cand_ready`` and ``retune_ready`` stalls only this output
 stage, never a pass.
+
+New in release 1.3, the core accepts START only when a full capture is
+stored (``STATUS.captured`` is 1), besides no capture and no run being in
+progress. Otherwise START is rejected like any other refused command. After
+power-up, after a core reset and after a capture that a core reset cut short,
+``captured`` is 0, so a START needs a new capture first and a run never uses
+the banks' old or power-up contents.
 
 Resets
 ------
