@@ -1,4 +1,6 @@
 include flow/config.mk
+include eco/eco.mk
+include eco/checks.mk
 
 OPENROAD = openroad -no_init -exit
 STAGE_TCL = flow/settings.tcl flow/libraries.tcl flow/config.mk
@@ -248,7 +250,8 @@ power_estimate:
 # CI
 # Each step runs even when an earlier one fails, and the closing line counts
 # them.
-TEST_STEPS = bench bench_1v1 mutants_coverage model xprop latency gates reset_edges place early early_1v1 check_floorplan scan
+TEST_STEPS = bench bench_1v1 eco_bench eco_bench_1v1 eco_mutants_coverage model eco_model xprop latency gates reset_edges \
+             eco_xprop eco_latency eco_gates eco_reset_edges place early early_1v1 check_floorplan scan
 
 test:
 	@passed=0; failed=0; failures=""; \
@@ -267,6 +270,15 @@ test_bench_1v1:
 test_mutants_coverage:
 	signoff run signoff/peel_cfo.toml -D grade=$(GRADE) --only mutants,coverage -j 6 --out build/signoff/mutants
 test_model: model
+test_eco_bench: eco_bench
+test_eco_bench_1v1:
+	$(MAKE) --no-print-directory eco_bench GRADE=1v1
+test_eco_mutants_coverage: eco_mutants_coverage
+test_eco_model: eco_model
+test_eco_xprop: eco_xprop
+test_eco_latency: eco_latency
+test_eco_gates: eco_gates
+test_eco_reset_edges: eco_reset_edges
 test_xprop: xprop
 test_latency: latency
 test_gates: gates
@@ -302,7 +314,8 @@ vt_mix:
 
 # SIGN-OFF
 # The whole flow from a clean checkout, the sign-off command on the final
-# layout, and the project's own checks of what it doesn't measure.
+# layout, and the project's own checks of what it doesn't measure, for
+# release 1.2 and then for the ECO of release 1.3 (eco/eco.mk).
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/7_finish.odb
@@ -310,4 +323,5 @@ signoff: $(BUILD)/7_finish.odb
 	  status=$$?; \
 	  $(MAKE) -k --no-print-directory power_limit xprop latency gates ports reset_edges check_floorplan check_slices scan check_clock check_views || status=1; \
 	  $(MAKE) --no-print-directory vt_mix DATABASE=$(BUILD)/7_finish.odb || status=1; \
+	  $(MAKE) --no-print-directory eco_signoff || status=1; \
 	  exit $$status

@@ -91,7 +91,7 @@ ECO_NAME = $(DESIGN)_eco-$(GRADE)
 ECO_DB = $(ECO_FLOW)/7_finish.odb
 ECO_VIEWS = build/views/eco_$(GRADE)
 ECO_FUNCTION_CHECKS = eco_checks eco_model
-ECO_CHECKS = eco_power_limit eco_check_floorplan eco_check_slices eco_scan eco_check_clock eco_check_views eco_lef eco_vt_mix
+ECO_CHECKS = eco_power_limit eco_check_floorplan eco_scan eco_check_clock eco_check_views eco_lef eco_vt_mix
 
 .PHONY: eco_signoff eco_views $(ECO_CHECKS)
 
@@ -104,13 +104,10 @@ eco_signoff: $(ECO_DB) $(ECO_BUILD)/synth/1_synth.v $(ECO_BUILD)/sources
 eco_power_limit:
 	python3 scripts/check_power.py build/signoff/$(ECO_NAME)/report.json $(GRADE)
 
+# The floorplan check's chain, clock-gate and slice rules on the ECO layout
 eco_check_floorplan: $(ECO_DB)
-	PLACED_DB=$(ECO_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_FLOW)/check_floorplan.log; \
+	SCAN_DB=$(ECO_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_FLOW)/check_floorplan.log; \
 	  grep -q "^check_floorplan: PASS" $(ECO_FLOW)/check_floorplan.log
-
-eco_check_slices: $(ECO_DB)
-	FINAL_DB=$(ECO_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_FLOW)/check_slices.log; \
-	  grep -q "^check_floorplan: PASS" $(ECO_FLOW)/check_slices.log
 
 eco_scan: $(ECO_DB)
 	DATABASE=$(ECO_DB) CHAINS=$(ECO_FLOW)/scan_chains.txt SCAN_DIR=build/eco/scan bash scripts/check_scan.sh

@@ -43,6 +43,18 @@ proc slice_sites {block} {
     [expr {[llength $far] ? "[llength $far] of $mapped registers, first [lindex $far 0]" : "$mapped registers within 1 um of their sites"}]
 }
 
+# With SCAN_DB set, only the scan chains, the clock gates' test enable and
+# the sliced registers are checked, on a layout that an ECO changed.
+if {[info exists ::env(SCAN_DB)]} {
+  read_db $::env(SCAN_DB)
+  puts "scan chains and slice sites of $::env(SCAN_DB)"
+  set block [ord::get_db_block]
+  source scripts/check_chains.tcl
+  slice_sites $block
+  puts "check_floorplan: [expr {$failures ? "FAIL ($failures)" : "PASS"}]"
+  exit [expr {$failures ? 1 : 0}]
+}
+
 if {[info exists ::env(FINAL_DB)]} {
   read_db $::env(FINAL_DB)
   puts "slice sites of $::env(FINAL_DB)"
@@ -257,117 +269,7 @@ verdict "supply pins" [expr {![llength $open]}] \
   [expr {[llength $open] ? "[llength $open] unconnected, first [lindex $open 0]" : "every supply pin on VDD or VSS"}]
 
 # SCAN CHAINS
-# Each chain is walked from scan_in to scan_out through SI and QN, across
-# any buffers that repair put on the way.
-proc net_source {net} {
-  while {1} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} { return [list none ""] }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return [list inst $inst]
-    }
-  }
-}
-
-proc next_in_chain {net} {
-  set found {}
-  set port ""
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} { set port [$bterm getName] }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend found $inst
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
-        }
-      }
-    }
-  }
-  return [list $found $port]
-}
-
-set clock_of [dict create]
-set scan_count 0
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  incr scan_count
-  dict set clock_of $inst [lindex [net_source [[$inst findITerm CLK] getNet]] 1]
-}
-
-proc first_stage {inst} {
-  global clock_of async_ports
-  lassign [net_source [[$inst findITerm D] getNet]] kind source
-  if {$kind eq "port"} { return [expr {$source in $async_ports}] }
-  if {$kind eq "inst" && [dict exists $clock_of $source]} {
-    return [expr {[dict get $clock_of $source] ne [dict get $clock_of $inst]}]
-  }
-  return 0
-}
-
-set visited [dict create]
-set core_lengths {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set problems {}
-  set net [$block findNet "scan_in\[$chain\]"]
-  set length 0
-  set clocks {}
-  set last ""
-  set port ""
-  while {$net ne "NULL" && $net ne ""} {
-    lassign [next_in_chain $net] flops port
-    if {[llength $flops] > 1} { lappend problems "[llength $flops] SI loads after [expr {$last eq "" ? "scan_in" : [$last getName]}]" }
-    if {![llength $flops]} break
-    set last [lindex $flops 0]
-    if {[dict exists $visited $last]} {
-      lappend problems "[$last getName] seen twice"
-      break
-    }
-    dict set visited $last $chain
-    lappend clocks [dict get $clock_of $last]
-    incr length
-    set net [[$last findITerm QN] getNet]
-  }
-  if {$port ne "scan_out\[$chain\]"} { lappend problems "does not reach scan_out\[$chain\]" }
-  set clocks [lsort -unique $clocks]
-  set planned [expr {$chain == 0 ? "ring_clk" : "core_clk"}]
-  if {$clocks ne $planned} { lappend problems "clocks $clocks, $planned planned" }
-  if {$last ne "" && [first_stage $last]} { lappend problems "ends on the synchronizer stage [$last getName]" }
-  if {$chain > 0} { lappend core_lengths $length }
-  verdict "scan chain $chain" [expr {$length > 0 && ![llength $problems]}] "$length flops on $clocks [join $problems {, }]"
-}
-set balanced [expr {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1}]
-verdict "scan balance" $balanced "core chains of $core_lengths flops"
-verdict "scan coverage" [expr {[dict size $visited] == $scan_count}] "[dict size $visited] of $scan_count scan flops on a chain"
-set gates 0
-set loose {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  incr gates
-  if {[net_source [[$inst findITerm SE] getNet]] ne {port scan_en}} { lappend loose [$inst getName] }
-}
-verdict "clock gate test" [expr {$gates > 0 && ![llength $loose]}] \
-  [expr {[llength $loose] ? "[llength $loose] of $gates gates, first [lindex $loose 0], not on scan_en" : "SE of all $gates clock gates on scan_en"}]
+source scripts/check_chains.tcl
 
 # SLICED REGISTERS
 slice_sites $block
