@@ -29,9 +29,9 @@ eco_gates: eco_sources
 eco_ports: eco_sources
 	ECO_SOURCES=$(ECO_SOURCES) bash scripts/check_eco_ports.sh -o $(ECO_VERIF)/ports $(ECO_PORTS_OPTIONS)
 
-# Sign-off checks of the patched bench, as CI runs them
+# Sign-off checks of the patched bench and RTL, as CI runs them
 eco_bench: eco_sources
-	signoff run signoff/peel_cfo_eco.toml -D grade=$(GRADE) --only lock,design,bench --out build/signoff/eco_bench_$(GRADE)
+	signoff run signoff/peel_cfo_eco.toml -D grade=$(GRADE) --only lock,design,bench --out build/signoff/eco_bench
 
 eco_mutants_coverage: eco_sources
 	signoff run signoff/peel_cfo_eco.toml -D grade=$(GRADE) --only mutants,coverage -j 6 --out build/signoff/eco_mutants

@@ -4,7 +4,10 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 exec 3>&1
 
-rtl_dir=rtl
+# RTL_DIR and BENCH_SOURCES (the folder that holds tb/ and tests/) select
+# other sources, such as the patched copies of an ECO.
+rtl_dir=${RTL_DIR:-rtl}
+bench=${BENCH_SOURCES:+$BENCH_SOURCES/}
 out_dir=build/verif/clock_gates
 while getopts "r:o:" option; do
   case "$option" in
@@ -44,11 +47,11 @@ grep -q "mem\[addr_in\] <= wd_in;" "$ram_copy" || fail "the write of $kit_ram wa
 # BUILD
 run verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module peel_clock_gate_tb --Mdir "$out_dir/obj" -o clock_gates \
-  tests/clock_gates/peel_gate_check.sv \
-  tests/clock_gates/peel_clock_gate_tb.sv \
-  tests/xprop/ICGx1_ASAP7_75t_L.sv \
+  "${bench}tests/clock_gates/peel_gate_check.sv" \
+  "${bench}tests/clock_gates/peel_clock_gate_tb.sv" \
+  "${bench}tests/xprop/ICGx1_ASAP7_75t_L.sv" \
   "$ram_copy" \
-  tb/macros/fakeram7_128x64.sv \
+  "${bench}tb/macros/fakeram7_128x64.sv" \
   "${rtl_files[@]}" > "$out_dir/build.log" 2>&1
 status=$?
 [ "$status" -eq 0 ] || { tail -n 20 "$out_dir/build.log"; fail "verilator failed with status $status, see $out_dir/build.log"; }

@@ -7,6 +7,11 @@ exec 3>&1
 limit=${1:-21}
 out_dir=${2:-build/verif/latency}
 
+# RTL_DIR and BENCH_SOURCES (the folder that holds tb/ and tests/) select
+# other sources, such as the patched copies of an ECO.
+rtl_dir=${RTL_DIR:-rtl}
+bench=${BENCH_SOURCES:+$BENCH_SOURCES/}
+
 fail() {
   echo "$1"
   echo "FAIL"
@@ -35,15 +40,16 @@ sed -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/'
 grep -q "mem\[addr_in\] <= wd_in;" "$ram_copy" || fail "the write of $kit_ram was not corrected"
 
 # BUILD
-rtl_files=(rtl/peel_front_end.sv rtl/peel_capture_writer.sv rtl/peel_capture_channel.sv rtl/peel_bank_ram.sv
-           rtl/peel_mixer_lane.sv rtl/peel_clock_gate.sv rtl/peel_nco.sv rtl/peel_cordic_rotate.sv
-           rtl/peel_cordic_stage.sv rtl/peel_decimator.sv rtl/peel_zoom_buffers.sv rtl/peel_buffer_ram.sv)
+rtl_files=("$rtl_dir"/peel_front_end.sv "$rtl_dir"/peel_capture_writer.sv "$rtl_dir"/peel_capture_channel.sv
+           "$rtl_dir"/peel_bank_ram.sv "$rtl_dir"/peel_mixer_lane.sv "$rtl_dir"/peel_clock_gate.sv "$rtl_dir"/peel_nco.sv
+           "$rtl_dir"/peel_cordic_rotate.sv "$rtl_dir"/peel_cordic_stage.sv "$rtl_dir"/peel_decimator.sv
+           "$rtl_dir"/peel_zoom_buffers.sv "$rtl_dir"/peel_buffer_ram.sv)
 run verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module peel_latency_tb --Mdir "$out_dir/obj" -o latency \
-  tests/latency/peel_latency_tb.sv \
-  tests/xprop/ICGx1_ASAP7_75t_L.sv \
+  "${bench}tests/latency/peel_latency_tb.sv" \
+  "${bench}tests/xprop/ICGx1_ASAP7_75t_L.sv" \
   "$ram_copy" \
-  tb/macros/fakeram7_128x64.sv \
+  "${bench}tb/macros/fakeram7_128x64.sv" \
   "${rtl_files[@]}" > "$out_dir/build.log" 2>&1
 status=$?
 [ "$status" -eq 0 ] || { tail -n 20 "$out_dir/build.log"; fail "verilator failed with status $status, see $out_dir/build.log"; }

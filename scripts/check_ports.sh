@@ -22,6 +22,16 @@ while getopts "c:r:o:m:n:" option; do
   esac
 done
 
+# The comparison of an ECO (scripts/check_eco_ports.sh) sets these: a folder
+# of reference RTL in place of a commit's rtl/, monitors bound into both
+# builds, plusargs for every run, and a command that judges the traces of a
+# run folder in place of the comparison below. The judge prints the COUNTS
+# line of that comparison, with the differing edges that it cannot explain.
+reference_rtl=${PORTS_REFERENCE_RTL:-}
+read -r -a monitors <<< "${PORTS_MONITORS:-}"
+extra_plusargs=${PORTS_PLUSARGS:-}
+judge=${PORTS_JUDGE:-}
+
 fail() {
   echo "check_ports: FAIL $1"
   exit 1
@@ -52,14 +62,28 @@ mkdir -p "$out_dir" || fail "cannot create $out_dir"
 out_dir=$(cd "$out_dir" && pwd)
 
 # REFERENCE RTL
-git rev-parse --is-inside-work-tree >/dev/null 2>&1 || fail "$root is not a git checkout"
-git rev-parse --verify -q "$commit^{commit}" >/dev/null || fail "commit $commit is not in this repository"
-rm -rf "$out_dir/reference" "$out_dir/new" "$out_dir/runs" || fail "cannot clear $out_dir"
-mkdir -p "$out_dir/reference" "$out_dir/new/rtl" "$out_dir/runs" || fail "cannot create folders in $out_dir"
-git archive "$commit" rtl | tar -x -C "$out_dir/reference" || fail "cannot extract rtl/ of $commit"
-reference_files=("$out_dir/reference/rtl"/*.sv)
-[ -f "${reference_files[0]}" ] || fail "commit $commit has no RTL in rtl/"
-echo "reference: rtl/ of $(git rev-parse --short "$commit^{commit}"), ${#reference_files[@]} files"
+if [ -n "$reference_rtl" ]; then
+  reference_files=("$reference_rtl"/*.sv)
+  [ -f "${reference_files[0]}" ] || fail "no RTL in $reference_rtl"
+  rm -rf "$out_dir/reference" "$out_dir/new" "$out_dir/runs" || fail "cannot clear $out_dir"
+  mkdir -p "$out_dir/reference/rtl" "$out_dir/new/rtl" "$out_dir/runs" || fail "cannot create folders in $out_dir"
+  cp "${reference_files[@]}" "$out_dir/reference/rtl/" || fail "cannot copy $reference_rtl"
+  reference_name=$reference_rtl
+  echo "reference: $reference_rtl, ${#reference_files[@]} files"
+else
+  git rev-parse --is-inside-work-tree >/dev/null 2>&1 || fail "$root is not a git checkout"
+  git rev-parse --verify -q "$commit^{commit}" >/dev/null || fail "commit $commit is not in this repository"
+  rm -rf "$out_dir/reference" "$out_dir/new" "$out_dir/runs" || fail "cannot clear $out_dir"
+  mkdir -p "$out_dir/reference" "$out_dir/new/rtl" "$out_dir/runs" || fail "cannot create folders in $out_dir"
+  git archive "$commit" rtl | tar -x -C "$out_dir/reference" || fail "cannot extract rtl/ of $commit"
+  reference_files=("$out_dir/reference/rtl"/*.sv)
+  [ -f "${reference_files[0]}" ] || fail "commit $commit has no RTL in rtl/"
+  reference_name="rtl/ of $commit"
+  echo "reference: rtl/ of $(git rev-parse --short "$commit^{commit}"), ${#reference_files[@]} files"
+fi
+for monitor in "${monitors[@]}"; do
+  [ -f "$monitor" ] || fail "monitor $monitor not found"
+done
 
 # NEW RTL
 cp "${new_files[@]}" "$out_dir/new/rtl/" || fail "cannot copy $new_rtl"
@@ -146,7 +170,7 @@ for side in reference new; do
     "$out_dir/$side/rtl"/*.sv \
     tb/peel_tb_ring_master.sv tb/peel_tb_stream_source.sv tb/peel_tb_peak_source.sv tb/peel_tb_result_sink.sv \
     tb/peel_cfo_tb.sv \
-    tests/ports/peel_port_monitor.sv > "$out_dir/$side/build.log" 2>&1
+    tests/ports/peel_port_monitor.sv "${monitors[@]}" > "$out_dir/$side/build.log" 2>&1
   status=$?
   [ "$status" -eq 0 ] || { tail -n 20 "$out_dir/$side/build.log"; fail "verilator failed on the $side RTL with status $status, see $out_dir/$side/build.log"; }
   [ -x "$out_dir/$side/obj/bench" ] || fail "no bench binary in $out_dir/$side/obj"
@@ -158,7 +182,7 @@ simulate() {
   local side=$1 grade=$2 plusargs=$3 name=$4
   local folder="$out_dir/runs/$grade/$name"
   # shellcheck disable=SC2086
-  timeout 300 "$out_dir/$side/obj/bench" +verilator+seed+1 $plusargs +period_ns=${period[$grade]} \
+  timeout 300 "$out_dir/$side/obj/bench" +verilator+seed+1 $plusargs $extra_plusargs +period_ns=${period[$grade]} \
     +ports_trace="$folder/$side.trace" > "$folder/$side.log" 2>&1
   echo $? > "$folder/$side.status"
 }
@@ -276,13 +300,21 @@ for grade in "${grades[@]}"; do
     for side in reference new; do
       status=$(cat "$folder/$side.status" 2>/dev/null)
       [ "$status" = "0" ] || problems+=("$side run exit status ${status:-missing}, see $folder/$side.log")
-      [ "$(grep -E "^BENCH (PASS|FAIL)" "$folder/$side.log" 2>/dev/null | tail -n 1)" = "BENCH PASS" ] \
-        || problems+=("$side run did not end with BENCH PASS")
+      # The judge weighs the verdict of the new run against the differences.
+      if [ "$side" = reference ] || [ -z "$judge" ]; then
+        [ "$(grep -E "^BENCH (PASS|FAIL)" "$folder/$side.log" 2>/dev/null | tail -n 1)" = "BENCH PASS" ] \
+          || problems+=("$side run did not end with BENCH PASS")
+      fi
       [ -s "$folder/$side.trace" ] || problems+=("$side trace missing")
     done
     if [ -s "$folder/reference.trace" ] && [ -s "$folder/new.trace" ]; then
-      compare "$folder/reference.trace" "$folder/new.trace" > "$folder/compare.txt" 2>&1 \
-        || problems+=("comparison failed, see $folder/compare.txt")
+      if [ -n "$judge" ]; then
+        # shellcheck disable=SC2086
+        $judge "$folder" > "$folder/compare.txt" 2>&1 || problems+=("the judge failed, see $folder/compare.txt")
+      else
+        compare "$folder/reference.trace" "$folder/new.trace" > "$folder/compare.txt" 2>&1 \
+          || problems+=("comparison failed, see $folder/compare.txt")
+      fi
       counts=$(grep "^COUNTS " "$folder/compare.txt")
       if [ -z "$counts" ]; then
         problems+=("no counts from the comparison, see $folder/compare.txt")
@@ -292,12 +324,12 @@ for grade in "${grades[@]}"; do
              "skipped $skipped_core core_clk and $skipped_ring ring_clk edges before the end of the first reset"
         total_core=$((total_core + core))
         total_ring=$((total_ring + ring))
-        [ "$differing" -eq 0 ] || problems+=("$differing compared edges differ")
+        [ "$differing" -eq 0 ] || problems+=("$differing compared edges differ${judge:+ without an explanation}")
         [ "$faults" -eq 0 ] || problems+=("$faults trace faults")
         [ "$core" -ge "$min_core_edges" ] || problems+=("$core core_clk edges compared, fewer than $min_core_edges")
         [ "$ring" -ge "$min_ring_edges" ] || problems+=("$ring ring_clk edges compared, fewer than $min_ring_edges")
       fi
-      grep -E "^(DIFF|FAULT) " "$folder/compare.txt" | sed "s|^|  |"
+      grep -E "^(DIFF|FAULT|EXPLAINED|NOTE) " "$folder/compare.txt" | sed "s|^|  |"
       sed -n "s|^EARLY \(.*\)\$|  note: the traces differ before the end of the first reset (not compared), first \1|p" "$folder/compare.txt"
     fi
     if [ "${#problems[@]}" -eq 0 ]; then
@@ -315,4 +347,8 @@ total=$((passed + failed))
 [ "$total" -eq $((${#runs[@]} * ${#grades[@]})) ] || fail "$total runs judged, $((${#runs[@]} * ${#grades[@]})) expected"
 [ "$failed" -eq 0 ] || fail "$failed of $total runs differ or could not be compared, see $out_dir/runs"
 echo "compared $total_core core_clk and $total_ring ring_clk edges in $total runs, at least $min_core_edges and $min_ring_edges in each"
-echo "check_ports: PASS $passed runs equal to rtl/ of $commit"
+if [ -n "$judge" ]; then
+  echo "check_ports: PASS $passed runs, every difference from $reference_name explained"
+else
+  echo "check_ports: PASS $passed runs equal to rtl/ of $commit"
+fi

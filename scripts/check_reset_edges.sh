@@ -4,7 +4,10 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 exec 3>&1
 
-rtl_dir=rtl
+# RTL_DIR and BENCH_SOURCES (the folder that holds tb/ and tests/) select
+# other sources, such as the patched copies of an ECO.
+rtl_dir=${RTL_DIR:-rtl}
+bench=${BENCH_SOURCES:+$BENCH_SOURCES/}
 out_dir=build/verif/reset_edges
 while getopts "r:o:" option; do
   case "$option" in
@@ -51,11 +54,11 @@ grep -q "mem\[addr_in\] <= wd_in;" "$ram_copy" || fail "the write of $kit_ram wa
 
 # COMPILE
 run iverilog -g2012 -s peel_reset_edges_tb -o "$out_dir/reset_edges.vvp" \
-  tests/reset_edges/peel_edge_check.sv \
-  tests/reset_edges/peel_reset_edges_tb.sv \
-  tests/xprop/ICGx1_ASAP7_75t_L.sv \
+  "${bench}tests/reset_edges/peel_edge_check.sv" \
+  "${bench}tests/reset_edges/peel_reset_edges_tb.sv" \
+  "${bench}tests/xprop/ICGx1_ASAP7_75t_L.sv" \
   "$ram_copy" \
-  tb/macros/fakeram7_128x64.sv \
+  "${bench}tb/macros/fakeram7_128x64.sv" \
   "${rtl_files[@]}" > "$out_dir/compile.log" 2>&1
 status=$?
 [ "$status" -eq 0 ] || { grep -v "constant selects in always_\* processes" "$out_dir/compile.log" | tail -n 20;
