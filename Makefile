@@ -250,7 +250,10 @@ power_estimate:
 # CI
 # Each step runs even when an earlier one fails, and the closing line counts
 # them.
-TEST_STEPS = bench bench_1v1 eco_bench eco_bench_1v1 eco_mutants_coverage model eco_model xprop latency gates reset_edges \
+# The RTL checks run on the patched sources of 1.3, which hold all of the
+# frozen RTL of 1.2 but the modules that the ECO changed, and make signoff
+# runs them on both.
+TEST_STEPS = bench bench_1v1 eco_bench eco_bench_1v1 eco_mutants_coverage model eco_model \
              eco_xprop eco_latency eco_gates eco_reset_edges place early early_1v1 check_floorplan scan
 
 test:

@@ -248,7 +248,7 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: sign-off checks `lock,design,bench` of both grades, mutants and coverage, the model's check, the four-state, latency, clock-gate and reset-edge benches, the flow through placement, `signoff run --early` of both grades on the placed database, and the floorplan and scan check |
+| `make test` | the test command of CI: sign-off checks `lock,design,bench` of both grades of release 1.2 and of the ECO of release 1.3, mutants and coverage of the ECO, the model checks of 1.2 and 1.3, the four-state, latency, clock-gate and reset-edge benches on the patched RTL, the flow through placement, `signoff run --early` of both grades on the placed database, and the floorplan and scan check |
 | `make model` | the model's check against the committed cases |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make route` | clock tree (with the scan chains stitched again) and routing after placement |
