@@ -254,7 +254,7 @@ power_estimate:
 # frozen RTL of 1.2 but the modules that the ECO changed, and make signoff
 # runs them on both.
 TEST_STEPS = bench bench_1v1 eco_bench eco_bench_1v1 eco_mutants_coverage model eco_model \
-             eco_xprop eco_latency eco_gates eco_reset_edges place early early_1v1 check_floorplan scan
+             eco_xprop eco_latency eco_gates eco_reset_edges eco_clamp_edge place early early_1v1 check_floorplan scan
 
 test:
 	@passed=0; failed=0; failures=""; \
@@ -282,6 +282,7 @@ test_eco_xprop: eco_xprop
 test_eco_latency: eco_latency
 test_eco_gates: eco_gates
 test_eco_reset_edges: eco_reset_edges
+test_eco_clamp_edge: eco_clamp_edge
 test_xprop: xprop
 test_latency: latency
 test_gates: gates

@@ -9,7 +9,7 @@ ECO_CHECK_ENV = RTL_DIR=$(ECO_SOURCES)/rtl BENCH_SOURCES=$(ECO_SOURCES)
 
 .PHONY: eco_checks eco_xprop eco_latency eco_reset_edges eco_gates eco_ports eco_bench eco_mutants_coverage
 
-eco_checks: eco_xprop eco_latency eco_reset_edges eco_gates eco_ports
+eco_checks: eco_xprop eco_latency eco_reset_edges eco_gates eco_ports eco_clamp_edge
 
 eco_xprop: eco_sources
 	$(ECO_CHECK_ENV) bash scripts/check_xprop.sh -o $(ECO_VERIF)/xprop
@@ -35,3 +35,9 @@ eco_bench: eco_sources
 
 eco_mutants_coverage: eco_sources
 	signoff run signoff/peel_cfo_eco.toml -D grade=$(GRADE) --only mutants,coverage -j 6 --out build/signoff/eco_mutants
+
+# A slope clamped below 2^30, which only bit 29 of the solve's quotient flags
+# (case saturate_edge), through the bench's clamped-slope test
+.PHONY: eco_clamp_edge
+eco_clamp_edge: eco_sources
+	$(ECO_CHECK_ENV) bash scripts/check_clamp_edge.sh -o $(ECO_VERIF)/clamp_edge
