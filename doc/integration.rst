@@ -10,7 +10,7 @@ layout into ``build/views/1v1/`` (another folder with ``VIEWS=...``), and
 SDC files and the sign-off figures differ between the grades. The views and
 the figures below come from the layout of release 1.2 (sign-off runs 1v1-8
 and 1v0-8, views written by each run's ``make signoff``) unless another run
-is named.
+is named. Release 1.3, below, keeps that layout with 18 cells added.
 
 The outline, the signal pins and the supply pins are those of release 1.0.
 The LEF of release 1.2 equals the LEF of release 1.1 (sign-off run 1v1-7)
@@ -18,6 +18,117 @@ in its size, its 418 pins, VDD and VSS included, and every obstruction,
 shape for shape (``scripts/compare_lef.py``), and the LEF of release 1.1
 has the pins of release 1.0's. A chip built for release 1.1 takes release
 1.2 with new timing and power views and nothing else.
+
+Release 1.3
+-----------
+
+Release 1.3 changes two rules of the function, as an ECO on the layout of
+release 1.2. No cell of 1.2 moved or was removed, the LEF is the LEF of
+1.2 shape for shape, and a chip that holds 1.2 takes 1.3 with a new
+netlist, GDS, SPEF, timing views and scan chain file, which ``make
+eco_views GRADE=1v1`` writes into ``build/views/eco_1v1/`` and ``make
+eco_check_views`` holds to the ECO layout. The figures in this
+section come from the sign-off runs of the ECO (eco-1v1-1 and eco-1v0-1, ``runs/signoff_6.rst``); the sections
+after it describe release 1.2, and where 1.3 differs this section says so.
+
+For software:
+
+- START is accepted only when, besides no capture and no run in progress,
+  a full capture is stored (``STATUS.captured`` is 1). Otherwise it is
+  rejected like any other refused command: nothing runs and
+  ``STATUS.rejected`` is set. After power-up, after a core reset and after
+  a capture that a core reset cut short, software must issue CAPTURE before
+  START. Release 1.2 ran such a START on whatever the banks held.
+- ``STATUS`` bit 19 (``saturated``) reads 1 when the last solve clamped the
+  slope A to 30 bits. It follows ``no_fit`` and ``offset_only``: the last
+  solve's, the first solve's during the second pass of a two-pass run, and
+  0 after a core reset. B cannot clamp unless A does, so it has no flag.
+- The retune word, the candidate results and every other port and register
+  bit are unchanged.
+
+For the netlist and GDS, the ECO added 18 cells: four scan flops, 11 gates
+and three hold buffers (``runs/signoff_6.rst`` lists them with their
+functions). It resized none, and the router laid new wires for 170 nets,
+the new ones included. Every other cell and wire is that of 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added cells
+     - Count
+     - Function
+   * - Logic
+     - 11
+     - the START decode's capture term (one OR2), the solver's clamp flag,
+       STATUS.saturated in the core, bit 99 of the held status word, its
+       copy in the ring node and bit 19 of a STATUS read
+   * - Scan flops
+     - 4
+     - ``fit_saturated_reg``, ``status_saturated_reg`` and
+       ``u_ring_node.status_saturated_reg`` on ``core_clk``,
+       ``u_ring_node.copy_saturated_reg`` on ``ring_clk``
+   * - Hold buffers
+     - 3
+     - on two scan links into and out of the new flops
+   * - Clock
+     - 0
+     - each new flop hangs on an existing leaf net of its clock
+
+The new flops joined four scan chains, one each, so four chains grew by
+one flop and their ``scan_out`` polarity turned (an SDFH flop inverts what
+follows it). The core chains are still at most one flop apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops (1.2)
+     - Flops (1.3)
+     - ``scan_out`` (1.3)
+     - New flop, ahead of
+   * - 0
+     - ``ring_clk``
+     - 501
+     - 502
+     - true
+     - ``u_ring_node.copy_saturated_reg``, ahead of ``u_ring_node.copy_flags[10]_reg``
+   * - 2
+     - ``core_clk``
+     - 1,346
+     - 1,347
+     - inverted
+     - ``status_saturated_reg``, ahead of ``u_sequencer.table_write_data[81]_reg``
+   * - 5
+     - ``core_clk``
+     - 1,346
+     - 1,347
+     - inverted
+     - ``u_ring_node.status_saturated_reg``, ahead of ``u_back_end.u_regression.y[4]_reg``
+   * - 6
+     - ``core_clk``
+     - 1,346
+     - 1,347
+     - inverted
+     - ``fit_saturated_reg``, ahead of ``fit_slope[28]_reg``
+
+Chains 1, 3 and 4 keep 1,346 flops and chain 7 1,347, with their 1.2
+order. ``peel_cfo_scan_chains.txt`` of the 1.3 views gives every chain in
+order, and ``make eco_scan`` shifted through all eight on the ECO layout.
+
+Timing, power and supply move by fractions of a ps and a few uW. Setup is
++27.8 ps at 1v1 and +118.2 ps at 1v0 (1.2: +27.9 and +118.3), hold +7.9 ps
+at both (1.2: +8.0), on the same worst paths. ``core_clk`` insertion is
+328.5, 256.3 and 217.4 ps at SS, TT and FF, and skew 57.6, 42.3 and 36.6 ps,
+with the SRAM pins and the new flops. The standard cells draw 30.35 mW at
+1v1 and 27.56 mW at 1v0, 0.002 mW more than in 1.2 and under the limits of
+1.2, the total is 71.4 and 66.6 mW, and the static drop is 1.43% (VSS) and
+1.41% (VDD) at 1v1 and 1.35% and 1.33% at 1v0, as in 1.2. The supply
+currents, 102 mA at 1v1 and 95 mA at 1v0, are unchanged. The new paths keep
+at least 17.6 ps of hold at FF and 186.9 ps of setup at SS at 1v1
+(``runs/eco_paths.txt``). The timing views of 1.3 must replace those of
+1.2, since the output arcs come from the new netlist and SPEF, but their
+figures differ by less than a ps (``make eco_check_views``).
 
 Views
 -----

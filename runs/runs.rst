@@ -406,6 +406,69 @@ stage. DRC is the detailed router's count at the end of routing.
      - 0
      - 8,475 cells, 23,830 core
      - ``signoff_5.rst``
+   * - eco-bench-1
+     - patched bench of 1.3 on the patched RTL at both grades (16 of 16), its new tests on the RTL of 1.2 (each fails, the controls pass), mutants and coverage of the ECO configuration, the four-state, latency, reset-edge, clock-gate and port checks of the patched RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco_bench_1.rst``
+   * - eco-clamp-1
+     - new case ``saturate_edge`` (slope clamped below 2^30) and ``make eco_clamp_edge``: passes on the patched RTL, fails on a copy whose flag is ``overflow`` alone, which the bench of eco-bench-1 passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco_clamp_1.rst``
+   * - eco-dev-1
+     - ECO edit, hold passes, ECO routing and finish on the final database of 1.2 (start SHA-256 bc70970b...), 15 cells placed and 44 nets routed, 3 hold buffers; sign-off failed to read the netlist (three new nets named as new cells)
+     - +11.7 (flow's report, 1v1)
+     -
+     - +12.4 (flow's report)
+     - 0
+     - 0
+     - 8,478 cells
+     - ``eco_3.rst``
+   * - eco-dev-2
+     - eco-dev-1 with the three cells renamed and the finish stage run again; sign-off of 1v1 passes every check but the record (18 cells added, none moved, removed or resized, 170 nets rerouted), every project check of the ECO layout passing
+     - +27.8 (1v1)
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 8,478 cells, 23,830 core
+     - ``eco_3.rst``
+   * - place-9, cts-9, route-9, eco-9, finish-9, signoff-1v1-9, signoff-1v0-9
+     - rebuild of release 1.2 inside the final ``make signoff`` of commit adf0a32 (two clean builds, one per grade): final database the same bytes as run 8's (SHA-256 bc70970b...), SIGNOFF PASS with 28 checks each, every project check passing, rows of ``signoff.csv`` unchanged
+     - +27.9 (1v1), +118.3 (1v0)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 8,475 cells, 23,830 core
+     - ``signoff_6.rst``
+   * - eco-1v1-1, eco-1v0-1
+     - ECO of release 1.3 on that database in the same builds (start SHA-256 bc70970b..., ECO databases the same bytes at both grades): 18 cells added, none moved, removed or resized, 170 nets rerouted, SIGNOFF PASS with 29 checks each (frozen and goals judged, lock compared), every project check of the ECO layout and the patched RTL passing
+     - +27.8 (1v1), +118.2 (1v0)
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 8,478 cells, 23,830 core
+     - ``signoff_6.rst``
+   * - release-eco-1v1-1, release-eco-1v0-1
+     - release run of the ECO configuration of each grade on the layout of eco-1v1-1 and eco-1v0-1
+     - +27.8 (1v1), +118.2 (1v0)
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 8,478 cells, 23,830 core
+     - ``signoff_6.rst``
 
 place-3, cts-2 and route-3 ran the flow of commit 704145e. The earlier runs
 used the working flow of the same afternoon. place-4 to eco-3 ran the flow
@@ -422,5 +485,8 @@ Release 1.0 is commit e9b05ec, signed off by signoff-6 (flow of d149de6).
 Release 1.1 signs off grades 1v1 and 1v0 by signoff-1v1-7, signoff-1v0-7,
 release-1v1 and release-1v0 (flow of 5082366).
 Release 1.2 signs them off by signoff-1v1-8, signoff-1v0-8, release-1v1-8
-and release-1v0-8 (flow of aee7c39). The 1v1 trials and the signoff-7 rows ran
+and release-1v0-8 (flow of aee7c39). Release 1.3 signs them off by
+eco-1v1-1, eco-1v0-1, release-eco-1v1-1 and release-eco-1v0-1 (flow of
+adf0a32); the eco-dev runs and the final builds ran at eight threads, the
+two final builds side by side. The 1v1 trials and the signoff-7 rows ran
 their flow stages at eight threads, two runs side by side.

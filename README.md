@@ -10,11 +10,42 @@ the NCO words for an optional second pass. The block is one flat ASAP7 macro
 with a 100 MHz register ring (`ring_clk`) and eight SRAM macros. Its core
 clock (`core_clk`) comes in two speed grades of one layout: 1,105.92 MHz
 (grade 1v0) and 1,228.80 MHz (grade 1v1), nine and ten times the sample rate.
-A scan of 128 candidates takes 66.7 us at 1v0 and 60.0 us at 1v1.
+A scan of 128 candidates takes 66.7 us at 1v0 and 60.0 us at 1v1. Release
+1.3 accepts START only with a stored capture and flags a clamped slope in
+STATUS, as an ECO on the layout of release 1.2.
 
-![Routed layout](runs/routed.png)
+![Routed layout of release 1.3, with the cells that the ECO added marked](runs/routed_eco.png)
 
 ## Releases
+
+Release 1.3 changes two rules of the function as an ECO on the final
+layout of 1.2: a START is accepted only when a full capture is stored, and
+STATUS bit 19 (`saturated`) shows that the last solve clamped the slope.
+The RTL, flow scripts and constraints of 1.2 stay as they are, so that make
+rebuilds 1.2's final database; the change is a set of patches in `eco/`
+that make applies to a copy under `build/eco/src`, and the layout change is
+the ECO script `eco/1_edit.tcl` on that database, followed by the flow's
+own extraction, a hold pass of its own, the flow's ECO routing and finish
+(`eco/eco.mk`). The ECO has its own sign-off configuration per grade,
+`signoff/peel_cfo_eco.toml`, with the same locked limits, a frozen table
+against 1.2's database and the ECO's goals. It added 18 cells and moved,
+removed and resized none, and the LEF is 1.2's shape for shape. Its flow
+is commit adf0a32, and its records, the CI change and one check added
+after it are in the commits up to the one that last changed this
+paragraph. Its figures come from two whole `make signoff` runs, one per
+grade, each started from a clean build of commit adf0a32 in a clone of its
+own: each rebuilt the final database of 1.2 byte for byte as run 8 had it,
+signed it off again (runs 1v1-9 and 1v0-9, SIGNOFF PASS, the rows of
+`runs/signoff.csv` unchanged), built the ECO on it and signed the ECO off
+(runs eco-1v1-1 and eco-1v0-1, SIGNOFF PASS with 29 checks), and each
+grade's release run of the ECO configuration on that layout passed 30
+checks with nothing open (`runs/signoff_6.rst`).
+
+    git checkout adf0a32 && make signoff GRADE=1v1 SIGNOFF_FLAGS=--record
+    git checkout adf0a32 && make signoff GRADE=1v0 SIGNOFF_FLAGS=--record
+
+Each of these rebuilds release 1.2 from a clean checkout, signs it off,
+then builds the ECO on its final database and signs that off.
 
 Release 1.2 recovers standard-cell power at both grades as a drop-in for
 1.1: the same LEF, ports, function and cycle behaviour, with new timing and
@@ -66,36 +97,38 @@ built for the other one.
 
 ## Targets and results
 
-Figures of release 1.2 come from sign-off runs 1v1-8 and 1v0-8 (flow of
+Figures of release 1.3 come from the ECO's sign-off runs eco-1v1-1 and
+eco-1v0-1 (flow of commit adf0a32, `runs/signoff_6.rst`), those of release
+1.2 from sign-off runs 1v1-8 and 1v0-8 (flow of
 commit aee7c39, `runs/signoff_5.rst`, `runs/power_2.rst`), those of release
 1.1 from runs 1v1-7 and 1v0-7 (flow of 5082366, `runs/signoff_4.rst`) and
 those of release 1.0 from run 6 (flow of d149de6, `runs/signoff_3.rst`).
 Checks on the layout alone (clock tree, scan, slices, floorplan, Vt mix)
 give one figure for both grades of a release.
 
-| Target | Limit | 1.0 (run 6) | 1.1, 1v0 (run 1v0-7) | 1.1, 1v1 (run 1v1-7) | 1.2, 1v0 (run 1v0-8) | 1.2, 1v1 (run 1v1-8) |
-|---|---|---|---|---|---|---|
-| `core_clk` period | 904.2 ps (1v0), 813.8 ps (1v1) | 904.2 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps |
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 27 checks | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks |
-| Release run | SIGNOFF PASS, nothing open | | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
-| Setup, every mode and corner | WNS >= 0 | +63.8 ps | +113.1 ps | +22.7 ps | +118.3 ps | +27.9 ps |
-| Hold, every mode and corner | WNS >= 0 | +5.3 ps | +5.9 ps | +5.9 ps | +8.0 ps | +8.0 ps |
-| Standard-cell power (workload, TT) | 1.2: <= 90% of 1.1 (28.82 mW at 1v0, 31.76 mW at 1v1) | | 32.02 mW | 35.29 mW | 27.56 mW | 30.35 mW |
-| Power (workload, TT) | | 70.8 mW | 71.1 mW | 76.3 mW | 66.6 mW | 71.4 mW |
-| Static IR drop | <= 2% per rail | VSS 1.89%, VDD 1.40% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% |
-| `core_clk` insertion, SS / TT / FF | <= 350 ps at every corner | 295.6 / 238.8 / 208.9 ps | 297.5 / 241.5 / 211.9 ps | same layout | 328.0 / 256.0 / 217.1 ps | same layout |
-| `core_clk` skew, SS / TT / FF | <= 80 ps at every corner | 64.0 / 50.8 / 43.6 ps | 49.0 / 46.2 / 45.4 ps | same layout | 57.2 / 42.0 / 36.3 ps | same layout |
-| Throughput | <= 576 cycles per candidate | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 |
-| Outline | die <= 25,220 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 |
-| Cells in the final layout | 100,000 ceiling | 56,579 (54,284 synthesized) | 56,940 (54,313 synthesized) | same layout | 57,650 (54,472 synthesized) | same layout |
-| SLVT share | <= 35% of cells | 1.0% (558) | 1.0% (575 of 56,940) | same layout | 0.1% (63 of 57,650; 9,923 RVT flops) | same layout |
-| Hold buffers | | 1,949 | 2,177 (2,109 after the tree, 49 at global route, 19 in the ECO stage) | same layout | 2,559 (2,363, 149, 47) | same layout |
-| Sliced registers on their sites | within 1 um | 4,524 of 4,524 | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout |
-| Scan chains | shift through every chain | 8 of 8 | 8 of 8 | same layout | 8 of 8 | same layout |
-| Handshake ports around each reset | the interface's edges | not checked | 17 of 17 cases | same RTL | 17 of 17 cases | same RTL |
-| Ports against 1.1 | every port in every cycle | | | | 24 of 24 bench runs equal | same RTL |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 |
-| Supply pins and LEF | unchanged | | 418 of 418 LEF pins equal to 1.0's | same layout | LEF equal to 1.1's, shape for shape | same layout |
+| Target | Limit | 1.0 (run 6) | 1.1, 1v0 (run 1v0-7) | 1.1, 1v1 (run 1v1-7) | 1.2, 1v0 (run 1v0-8) | 1.2, 1v1 (run 1v1-8) | 1.3, 1v0 (run eco-1v0-1) | 1.3, 1v1 (run eco-1v1-1) |
+|---|---|---|---|---|---|---|---|---|
+| `core_clk` period | 904.2 ps (1v0), 813.8 ps (1v1) | 904.2 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 27 checks | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks |
+| Release run | SIGNOFF PASS, nothing open | | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
+| Setup, every mode and corner | WNS >= 0 | +63.8 ps | +113.1 ps | +22.7 ps | +118.3 ps | +27.9 ps | +118.2 ps | +27.8 ps |
+| Hold, every mode and corner | WNS >= 0 | +5.3 ps | +5.9 ps | +5.9 ps | +8.0 ps | +8.0 ps | +7.9 ps | +7.9 ps |
+| Standard-cell power (workload, TT) | 1.2 and 1.3: <= 90% of 1.1 (28.82 mW at 1v0, 31.76 mW at 1v1) | | 32.02 mW | 35.29 mW | 27.56 mW | 30.35 mW | 27.56 mW | 30.35 mW |
+| Power (workload, TT) | | 70.8 mW | 71.1 mW | 76.3 mW | 66.6 mW | 71.4 mW | 66.6 mW | 71.4 mW |
+| Static IR drop | <= 2% per rail | VSS 1.89%, VDD 1.40% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% |
+| `core_clk` insertion, SS / TT / FF | <= 350 ps at every corner | 295.6 / 238.8 / 208.9 ps | 297.5 / 241.5 / 211.9 ps | same layout | 328.0 / 256.0 / 217.1 ps | same layout | 328.5 / 256.3 / 217.4 ps | same layout |
+| `core_clk` skew, SS / TT / FF | <= 80 ps at every corner | 64.0 / 50.8 / 43.6 ps | 49.0 / 46.2 / 45.4 ps | same layout | 57.2 / 42.0 / 36.3 ps | same layout | 57.6 / 42.3 / 36.6 ps | same layout |
+| Throughput | <= 576 cycles per candidate | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 |
+| Outline | die <= 25,220 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 |
+| Cells in the final layout | 100,000 ceiling | 56,579 (54,284 synthesized) | 56,940 (54,313 synthesized) | same layout | 57,650 (54,472 synthesized) | same layout | 57,668 (18 added by the ECO) | same layout |
+| SLVT share | <= 35% of cells | 1.0% (558) | 1.0% (575 of 56,940) | same layout | 0.1% (63 of 57,650; 9,923 RVT flops) | same layout | 0.1% (63 of 57,668) | same layout |
+| Hold buffers | | 1,949 | 2,177 (2,109 after the tree, 49 at global route, 19 in the ECO stage) | same layout | 2,559 (2,363, 149, 47) | same layout | 2,562 (3 added by the ECO) | same layout |
+| Sliced registers on their sites | within 1 um | 4,524 of 4,524 | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout |
+| Scan chains | shift through every chain | 8 of 8 | 8 of 8 | same layout | 8 of 8 | same layout | 8 of 8 (chains 0, 2, 5 and 6 one flop longer) | same layout |
+| Handshake ports around each reset | the interface's edges | not checked | 17 of 17 cases | same RTL | 17 of 17 cases | same RTL | 17 of 17 cases (patched RTL) | same RTL |
+| Ports against 1.1 | every port in every cycle | | | | 24 of 24 bench runs equal | same RTL | against 1.2: 24 of 24 runs, every difference explained | same RTL |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 |
+| Supply pins and LEF | unchanged | | 418 of 418 LEF pins equal to 1.0's | same layout | LEF equal to 1.1's, shape for shape | same layout | LEF equal to 1.2's, shape for shape | same layout |
 
 Insertion and skew come from `make check_clock`, the Vt share from
 `make vt_mix`, sliced registers from `make check_slices`, the scan shift
@@ -127,6 +160,16 @@ ports`, `runs/ports_1.rst`). The outline is fixed (`runs/outline.rst`), and
 since release 1.1 the floorplan sets it rather than deriving it from the
 netlist's area.
 
+Release 1.3 changes the function through `eco/rtl.patch` on a copy of the
+frozen RTL: `accept_start` also needs `captured`, the solver keeps the
+clamp of its slope step, and STATUS carries it as bit 19 through the
+status handshake (`runs/eco_3.rst`). The specification and the interface
+description state both rules as new in 1.3, the model and two new cases
+follow them (`eco/model.patch`, `eco/tests.patch`), and the patched bench
+tests them (`eco/tb.patch`, `runs/eco_bench_1.rst`). Every output port of
+the patched RTL behaves as 1.2's in every cycle of every locked bench run
+but where one of the two rules explains the difference (`make eco_ports`).
+
 Closed: the specification, the reference model and its check, the RTL at
 four lanes, the self-checking testbench, coverage and mutants, the
 constraints of both modes at both grades, and the flow from synthesis to
@@ -144,13 +187,32 @@ the split of 1.1's power by unit that led to the changes is in
 Each of the project's own checks was seen to fail on a bad input
 (`runs/checks_1.rst`, `runs/reset_edges_1.rst`, `runs/ports_1.rst`,
 `runs/power_limit_1.rst`, `runs/power_estimate_1.rst`, and the clock-gate
-bench on RTL copies that lose an enable term, `runs/signoff_5.rst`). CI
-(`.ci/run` on a clean clone of commit 9d94238, whose later commits change
-only documents) passed 13 of 13 steps in 19 minutes.
+bench on RTL copies that lose an enable term, `runs/signoff_5.rst`).
+Release 1.3 is signed off at both grades as an ECO: 18 cells added and none
+moved, removed or resized, 170 nets rerouted, every target of 1.2 held on
+the ECO layout, the LEF equal to 1.2's, and the start database the
+rebuild of 1.2's, byte for byte (`runs/signoff_6.rst`). Its own checks were
+each seen to fail on a bad input: the port comparison with 1.2 on an RTL
+copy with a third change, the chain check of the ECO layout on a cut
+chain, and the clamp check on an RTL copy that flags only slopes of 2^30
+and more (`runs/eco_bench_1.rst`, `runs/eco_3.rst`, `runs/eco_clamp_1.rst`).
+CI (`.ci/run` on a clean clone) passed 16 of 16 steps at commit 04fc073 in
+50 minutes beside the two final builds, at the lowest priority; its run
+alone on the release's last change of anything but documents is CI_TIME.
 
 Open:
 - The DRC deck of the sign-off command examines 52 of the die's 260
   windows; the others were not checked.
+- `make eco_clamp_edge`, which closes the test gap of a slope clamped
+  below 2^30, was added after the commit of the final ECO builds, so those
+  runs did not run it; it passes on the released sources and in CI
+  (`runs/eco_clamp_1.rst`). No case clamps a negative slope in that range.
+- The port comparison with 1.2 puts the rest of a run down to a refused
+  START, so `both_resets` at 1v1 is compared only up to that START
+  (`runs/eco_bench_1.rst`).
+- The ECO's frozen table keeps the ports, placement, pins, pin order and
+  outline; the clock tree and the wires outside the 170 rerouted nets are
+  not held by it, though the 1.2 clock figures moved by less than 0.5 ps.
 - Grade 1v1's setup margin is 27.9 ps, at `s_axis_tvalid` into the capture
   writer's beat count, and the output `retune_valid` keeps 32.1 ps.
 - The layout has 2,559 hold buffers, 382 more than release 1.1, in every
@@ -167,8 +229,8 @@ Open:
   `cand_ready` and `retune_ready` reach their registers through a few gates
   (`doc/integration.rst`).
 - `test_mode` is read by no logic (listed with its reason).
-- Three mutants of the sign-off command's draw survive in release 1.2
-  (`runs/signoff_5.rst`): a clock gate's test enable, which `make gates`
+- Three mutants of the sign-off command's draw survive in releases 1.2
+  and 1.3, the same three (`runs/signoff_5.rst`, `runs/eco_bench_1.rst`): a clock gate's test enable, which `make gates`
   catches; the lanes' dumped sums loading at every edge of their gate, which
   `make gates` catches since commit 9ca7d47, after the final builds' commit;
   and the lost reset of the peak interpolation's `done`, which no port and
@@ -183,6 +245,19 @@ Open:
 - The shift mode has no Liberty model.
 - The clock check extracts the database again to hold the SPEF to it; a
   change to the finish stage's extraction must be made in the check too.
+
+## Release 1.3
+
+Release 1.3 is release 1.2 with the functional ECO: the patched RTL,
+bench, cases and model (`eco/*.patch`, copied and patched into
+`build/eco/src` by make), the ECO's scripts and make rules, its sign-off
+configuration per grade, and the views of each grade that `make eco_views
+GRADE=...` writes from the ECO layout into `build/views/eco_GRADE/`. For
+software, START needs a stored capture and STATUS bit 19 flags a clamped
+slope. For the chip, the LEF is 1.2's, and the netlist, GDS, SPEF, timing
+views and scan chain file are new; four chains are one flop longer, with
+their `scan_out` polarity turned. The standard cells draw 30.35 mW at 1v1
+and 27.56 mW at 1v0, 0.002 mW more than 1.2 (`doc/integration.rst`).
 
 ## Release 1.2
 
@@ -230,10 +305,11 @@ its outline, pins and supply pins are the same. The known limits of release
 | `tests/` | generated cases (`tests/cases/`), four-state, latency, clock-gate and reset-edge benches |
 | `constraints/` | SDC of the functional and scan-shift modes, with the grade's period from `CORE_PERIOD_PS` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with the slice site map |
+| `eco/` | release 1.3: patches of the RTL, bench, cases and model, the ECO's edit and hold scripts, its make rules and checks, the path report and the marked picture |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
-| `signoff/` | sign-off configuration with one variant per grade, locked limits and open items |
+| `signoff/` | sign-off configurations of release 1.2 (`peel_cfo.toml`) and of the ECO of 1.3 (`peel_cfo_eco.toml`), each with one variant per grade, locked limits and open items |
 | `runs/` | run table, run records, layout picture and report excerpts |
-| `design.json`, `design_1v1.json` | design files of grades 1v0 and 1v1, equal but for `core_clk`'s period |
+| `design.json`, `design_1v1.json` | design files of grades 1v0 and 1v1, equal but for `core_clk`'s period (those of the ECO are `eco/design_1v0.json` and `eco/design_1v1.json`) |
 
 ## Tools
 
@@ -241,8 +317,9 @@ The project needs the machine's `signoff` command (the sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout's Python module,
 Python 3 with NumPy, GNU make and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. Only `signoff run
-signoff/peel_cfo.toml -D grade=GRADE` ending in SIGNOFF PASS means signed
-off.
+signoff/peel_cfo.toml -D grade=GRADE` (release 1.2) or `signoff run
+signoff/peel_cfo_eco.toml -D grade=GRADE` (release 1.3) ending in SIGNOFF
+PASS means signed off.
 
 ## Commands
 
@@ -261,7 +338,12 @@ off.
 | `make power_limit [REPORT=...]` | the standard-cell power of a sign-off report against 90% of release 1.1's (`flow/power_limits.txt`) |
 | `make power_estimate [DATABASE=...]` | the project's own estimate of the standard-cell power of a placed or tree-stage database on the workload |
 | `make gate_duty`, `make flavour_power` | the share of the workload's edges that each clock gate passes, and a sign-off run's power with its RVT flops and LVT tree buffers set back |
-| `make signoff` | the whole flow, the complete sign-off run of `GRADE` (1v0 by default) and the project's own checks, the power limit and the port comparison with 1.1 among them (`SIGNOFF_FLAGS=--record` writes the grade's rows of `runs/signoff.csv`) |
+| `make eco_sources`, `make eco_synth`, `make eco_model` | the patched copy of the sources in `build/eco/src`, its synthesis (the reference for equivalence) and the patched model's check |
+| `make eco_layout` | the ECO of release 1.3 on the final database of 1.2, into `build/eco/flow/` |
+| `make eco_xprop`, `eco_latency`, `eco_reset_edges`, `eco_gates`, `eco_ports` | the four-state, latency, reset-edge and clock-gate benches on the patched sources, and every output port of each locked bench run against the RTL of 1.2, each difference explained by one of the two rules |
+| `make eco_scan`, `eco_check_floorplan`, `eco_check_clock`, `eco_check_views`, `eco_lef`, `eco_vt_mix` | the project's checks of the ECO layout: scan shift, chain balance and slice sites, insertion and skew, views, the LEF against 1.2's, the Vt mix |
+| `make eco_paths`, `make eco_picture` | the worst paths through the added cells in each mode and corner, and the routed picture with them marked |
+| `make signoff` | the whole flow, the complete sign-off run of `GRADE` (1v0 by default) and the project's own checks, the power limit and the port comparison with 1.1 among them, then the ECO of release 1.3 with its own sign-off run and checks (`SIGNOFF_FLAGS=--record` writes the grade's rows of `runs/signoff.csv` for both) |
 
 A stage runs again when the content of its inputs changes, so a new
 checkout over a kept `build/` runs nothing. `build/` is scratch and never
