@@ -198,7 +198,8 @@ chain, and the clamp check on an RTL copy that flags only slopes of 2^30
 and more (`runs/eco_bench_1.rst`, `runs/eco_3.rst`, `runs/eco_clamp_1.rst`).
 CI (`.ci/run` on a clean clone) passed 16 of 16 steps at commit 04fc073 in
 50 minutes beside the two final builds, at the lowest priority; its run
-alone on the release's last change of anything but documents is CI_TIME.
+alone on a clean clone of 92ad388, the commit of the 1.3 records, passed
+17 of 17 steps in 17 minutes (1,029 s).
 
 Open:
 - The DRC deck of the sign-off command examines 52 of the die's 260
