@@ -3,10 +3,10 @@ Peel-CFO specification
 
 Peel-CFO resolves carrier offsets for the band scanner of a 5G handset modem.
 The scanner's wideband FFT hands it up to 128 coarse peaks found in one capture
-of 2,048 samples at 122.88 Msps. For each peak we mix the capture down to the
-peak with a numerically controlled oscillator (NCO) and a rotation-mode CORDIC,
-decimate by 32 into 64 zoom samples, evaluate eight fine bins at one eighth of
-the coarse spacing, and interpolate the peak. The refined frequency is snapped
+of 2,048 samples at 122.88 Msps. For each peak the block mixes the capture down
+to the peak with a numerically controlled oscillator (NCO) and a rotation-mode
+CORDIC, decimates by 32 into 64 zoom samples, evaluates eight fine bins at one
+eighth of the coarse spacing, and interpolates the peak. The refined frequency is snapped
 to the nearest synchronization raster point (GSCN) of the band, and the
 residual is kept. A magnitude-weighted least-squares line through the
 residuals, against frequency, gives the common reference-clock error and a

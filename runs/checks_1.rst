@@ -1,7 +1,7 @@
 Project checks on bad inputs
 ============================
 
-We ran each of the project's own checks once on a broken copy of its input,
+Each of the project's own checks ran once on a broken copy of its input,
 to see it fail and name the fault. The good inputs are the databases of
 sign-off run 5, built by the flow of commit a632893: ``4_place.odb`` for the
 floorplan check and the placed scan check, and ``7_finish.odb`` with
@@ -97,7 +97,7 @@ Good inputs
 -----------
 
 The logs of sign-off run 5 show every check passing on the same databases,
-and we ran the placed scan check again.
+and the placed scan check ran again.
 
 .. list-table::
    :header-rows: 1

@@ -45,4 +45,4 @@ H-tree to eight taps on a 4 x 2 grid, one head cell on every leaf (nine clock
 gates and eight head buffers), and leaf trees by the tree builder. Its 166 um
 trunk alone is close to the pin-to-tap budget, so the next run needs faster
 trunk buffers (SLVT, as the specification allows) or fewer levels below the
-taps; we have not yet tried either.
+taps; neither has been tried yet.

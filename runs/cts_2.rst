@@ -34,7 +34,7 @@ leaves: one register of the lane 3 NCO (``loading_reg``) on a leaf buffer
 90 um away from it, and the table gate's leaf that also drives an SRAM clock
 pin (88 ps at SS).
 
-Before extraction we tried the tree on the placed database of the same
+Before extraction the tree was tried on the placed database of the same
 flow. Latency is the flow's own estimate after the tree, before balancing:
 
 .. list-table::

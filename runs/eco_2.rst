@@ -12,7 +12,7 @@ Cause of the eco-1 markers
 Eco-1 routed in the session that had extracted the block, and eco-3 wrote
 its hold passes' database (``6_eco_shift.odb``) from a functional pass that
 still extracted. Extraction rewrites the wires and drops the router's
-patches. We wrote the DEF of both databases and compared the shapes of every
+patches. The DEF of both databases was written and the shapes compared for every
 routed net (segments merged along their tracks, vias and patches):
 
 .. list-table::
@@ -28,8 +28,8 @@ routed net (segments merged along their tracks, vias and patches):
      - 0 of 65,379
      - 0
 
-To confirm it, we removed the touched nets' wires from eco-3's hold passes'
-database as it stands and routed them with the same global route. The
+To confirm it, the touched nets' wires were removed from eco-3's hold passes'
+database as it stands and routed with the same global route. The
 router's first iteration counted markers on the untouched wires, as in
 eco-1, and was stopped at 90%:
 
@@ -63,7 +63,7 @@ the placement from the hold passes' database:
   stage fails. A run with ``ECO_FULL_ROUTE=1`` then removes every signal
   wire and routes the block again, as the stage did before.
 
-The full route first followed within the same session. We tried that once
+The full route first followed within the same session. That was tried once
 with the incremental route cut short (``-droute_end_iter 1``). The check
 fired (``eco: 82 violations after the incremental route``), but the second
 ``detailed_route`` then reported the same 82 markers, M1 and M2 spacing

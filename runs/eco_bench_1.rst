@@ -128,7 +128,7 @@ first run after ``core_capture`` is refused:
 New tests on both RTLs
 ----------------------
 
-We built the patched bench with Verilator 5.046 once on ``rtl/`` and once on
+The patched bench was built with Verilator 5.046 once on ``rtl/`` and once on
 ``build/eco/src/rtl``, with the X settings of the sign-off bench and the kit's
 ``fakeram_256x64`` with its write corrected, and ran each test alone:
 
@@ -199,7 +199,7 @@ files, five fail on 1.2 (``tones``, both new groups, ``ring_traffic`` and
 ``stream`` on the flag, and ``start_rules`` on its first START) and all pass
 on the patched RTL.
 
-We also ran the ``saturation`` group on copies of the patched RTL with one
+The ``saturation`` group also ran on copies of the patched RTL with one
 change each in the new logic:
 
 .. list-table::

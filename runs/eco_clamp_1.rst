@@ -11,7 +11,7 @@ divided inverted, so its quotient is -A - 1 for a slope A before the clamp.
 Every case that clamped the slope had a quotient of 2^30 or more, so the
 second term was never needed by a test. A copy of the patched RTL whose flag
 is ``overflow`` alone passes the saturation and tones runs of the ECO bench
-(below). We added the case ``saturate_edge`` to ``eco/tests.patch``, generated
+(below). The case ``saturate_edge`` was added to ``eco/tests.patch``, generated
 by ``model/make_cases.py`` like the other cases of 1.3. It holds the two
 cells of ``saturate`` with their own offsets 2.1 kHz apart instead of 3 kHz,
 so that its slope clamps from bit 29 alone.

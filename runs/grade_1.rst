@@ -2,7 +2,7 @@ Grade 1v1 at 813.8 ps: setup endpoints by cause
 ===============================================
 
 Grade 1v1 runs ``core_clk`` at 1,228.80 MHz (813.8 ps), 90.4 ps less than
-release 1.0. We first ran the flow of release 1.0 (commit e9b05ec) with only
+release 1.0. The flow of release 1.0 (commit e9b05ec) first ran with only
 the period changed, through placement and the tree and then to the end
 (trial 1v1-a), and listed the setup endpoints by cause before changing
 anything. ``flow/setup_classes.tcl`` sorts each endpoint below a margin at

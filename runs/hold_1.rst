@@ -3,9 +3,9 @@ Hold repair at its cause: scan order, SRAM and port clocks
 
 Route-4, the layout of sign-off run 5, took 4,529 hold buffers after the
 tree (10 ps margin, placement parasitics) and 5,621 after global route
-(20 ps margin), about a sixth of its 64,753 cells. We classified the hold
-endpoints before each repair by path class, fixed the classes at their
-cause, and set the global-route margin from a measurement. The flow of
+(20 ps margin), about a sixth of its 64,753 cells. The hold endpoints
+were classified before each repair by path class, the classes fixed at their
+cause, and the global-route margin set from a measurement. The flow of
 commit d149de6 then needed 1,891, 36 and 22 hold buffers in the three
 repairs (sign-off run 6, ``signoff_3.rst``).
 

@@ -21,7 +21,7 @@ to the middle of each of its M4 rails.
 Cause
 -----
 
-We rebuilt the potential of every grid node from the check's own files.
+The potential of every grid node was rebuilt from the check's own files.
 ``ir/VSS.current.csv`` gives the current of each segment and
 ``write_pg_spice`` on the same database gives its resistance. Since every
 sink draws the same way, the potential of a node is the least sum of I R

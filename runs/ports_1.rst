@@ -144,8 +144,8 @@ Bad inputs
 ----------
 
 ``-m PORT`` passes one handshake output of the new copy of ``peel_cfo.sv``
-through one more flop of its own clock, by ``sed`` in the output folder. We
-ran it on ``cand_valid`` and on ``s_axis_tready``. Both fail in all 24 runs
+through one more flop of its own clock, by ``sed`` in the output folder. It
+ran on ``cand_valid`` and on ``s_axis_tready``. Both fail in all 24 runs
 and name the port and its first differing edge.
 
 .. code-block:: text
@@ -180,7 +180,7 @@ and name the port and its first differing edge.
 
 The testbench itself passes 18 of the 24 runs with ``cand_valid`` delayed,
 and fails only ``backpressure`` and ``ring_traffic`` at both grades and
-``core_reset`` at 1v1. We did not trace why the others pass. The port
+``core_reset`` at 1v1. Why the others pass was not traced. The port
 check catches the change in every run. The delayed ``s_axis_tready`` fails every
 run of the testbench as well.
 

@@ -1,8 +1,8 @@
 Standard-cell power of release 1.1 by unit and by kind
 =======================================================
 
-We split the standard-cell power of release 1.1 at both grades by unit and
-by kind, from the power check of sign-off runs 1v1-7 and 1v0-7: its
+The standard-cell power of release 1.1 is split here at both grades by unit
+and by kind, from the power check of sign-off runs 1v1-7 and 1v0-7: its
 per-instance file (``power/instances.tsv``, TT, the locked workload), the
 pin activity it was computed with (``activity/activity.tcl``) and the
 connectivity of the routed database that both grades share. Nothing in the
@@ -274,8 +274,8 @@ The target is 3.53 mW less at 1v1 and 3.20 mW less at 1v0. The table
 above puts most of the recoverable power in flops that are clocked while
 they have nothing to load, and in the clock pins and leaf wires behind
 them. A clocked flop that holds its value draws about 1.45 uW at 1v1, and
-its share of the leaf buffers and wires about 0.44 uW more. We estimate
-each change's saving as its flops times 1.89 uW times the share of the
+its share of the leaf buffers and wires about 0.44 uW more. Each change's
+saving is estimated as its flops times 1.89 uW times the share of the
 workload's edges that it takes away. The share of edges that each gate
 passes comes from the RTL on the locked workload (``make gate_duty
 GRADE=1v1``, a count of every gate's enable in the simulation).
@@ -329,7 +329,7 @@ The script prints the check of its total against ``power_mw`` less
 0.1%. It also stops with a failure when an input is missing, a line of any
 input does not parse, the connectivity dump has no ``END`` line, a report
 figure is missing, a flop's clock does not trace back to a clock port, or a
-flop has no ``CLK`` or ``QN`` activity. We saw it fail on bad inputs:
+flop has no ``CLK`` or ``QN`` activity. It was seen to fail on bad inputs:
 
 .. code-block:: text
 

@@ -230,7 +230,7 @@ leaves and the early port heads: the capture writer's 128 beat registers,
 which capture ``s_axis_tdata``, left the early port heads for the writer's
 gate, and the first flops of some chains (``result_gscn``,
 ``u_snap.distance``) sit on gated leaves next to their ``scan_in`` pins.
-We did not trace each class to single buffers. They draw 0.35 mW at 1v1,
+The classes were not traced to single buffers. They draw 0.35 mW at 1v1,
 0.08 mW more than in 1.1.
 
 What was not done or not checked

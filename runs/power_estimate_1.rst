@@ -5,7 +5,7 @@ Power estimate of a placed or tree-stage database
 tree-stage database on the locked workload. This estimate is the
 project's own and not the sign-off power check. It rests on the toggle
 counts of a gate-level simulation of the database's netlist and on wires
-estimated from placement. We calibrated it on release 1.1's tree-stage
+estimated from placement. It was calibrated on release 1.1's tree-stage
 database at grade 1v1 against run 1v1-7, and it gives the standard-cell
 power within 0.3% of that run.
 
@@ -21,7 +21,7 @@ Method
   project's clock gate model stands in for ``ICGx1`` (LVT and SLVT names).
   The 256x64 SRAM model is a copy of the kit's with its write corrected.
 - Verilator builds the locked bench on that netlist with toggle coverage
-  (``--coverage-toggle``) under a small top and main of our own. The main
+  (``--coverage-toggle``) under a small top and main of the project's. The main
   keeps the counts per instance (``forcePerInstance``), since the coverage
   file otherwise adds up all instances of a cell into one count. The bench
   files and the SRAM models are left out of the count. The simulation runs
@@ -207,7 +207,7 @@ engine caps a pin's rate by its slew (lane 0's gate fell from 1.97e9 to
 nets a slew of 50 ps when the database has no tree, and the rerun above
 passed with every register clock pin at its gate's rate.
 
-We also cut the coverage file of the 5_cts.odb run to its first 150,000
+The coverage file of the 5_cts.odb run was also cut to its first 150,000
 lines. The session stopped with ``annotated: 149668 of 195559 signal pins
 at the simulation's rate (76.53%)`` and ``only 149668 of 195559 signal pins
 are at the simulation's rate`` (status 1).

@@ -2,7 +2,7 @@ Standard-cell power limit
 =========================
 
 Release 1.2 holds the standard-cell power on the locked workload to 90% of
-release 1.1's at each grade. We take the standard-cell figure as the sign-off
+release 1.1's at each grade. The standard-cell figure is the sign-off
 power check's ``power_mw`` less its ``macro_power_mw``, both from the
 ``figures`` of ``build/signoff/peel_cfo-GRADE/report.json``. The check is
 ``scripts/check_power.py`` (``make power_limit [GRADE=...] [REPORT=...]``),

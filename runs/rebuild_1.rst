@@ -38,7 +38,7 @@ record is written once after the database changes, so the large files are
 not hashed again on every call. A stage that is rerun and gives the same
 database leaves the next stamp as it was, and the flow stops there.
 
-We kept every target name and every recipe line, and the views now depend on
+Every target name and every recipe line stayed, and the views now depend on
 one stamp of their own (``8_views.inputs``). A failing stage leaves no stamp
 that says it is current. The stamp is written before the stage runs, so it
 stays newer than a database that the failing stage left alone, and

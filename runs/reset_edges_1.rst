@@ -4,7 +4,7 @@ Reset edges of the handshake ports
 The five handshake outputs (``s_axis_tready``, ``peak_ready``, ``cand_valid``,
 ``retune_valid`` and ``ring_out_valid``) are masked at the top level by the
 synchronized reset of their own domain. *Peel-CFO interface*, section Resets,
-gives the edges. We call F the first edge of the domain's clock that samples
+gives the edges. F is the first edge of the domain's clock that samples
 the reset pin low and R the first that samples it high again. The port must be
 low on every edge from F+2 to R+1, and R+2 is the first edge that accepts a
 transfer. For the ring, a word taken at R+2 leaves two edges later, so with a

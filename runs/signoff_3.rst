@@ -82,7 +82,7 @@ Run 5 against run 6
 
 Setup fell by 35 ps at the output ``cand_valid``, which keeps 63.8 ps. Its
 budget counts from the registers' mean clock arrival, and the path starts
-at ``core_reset_n_reg``; both moved with the new tree, but we did not trace
+at ``core_reset_n_reg``; both moved with the new tree, but it was not traced
 which part of the 35 ps comes from each. Skew keeps 16 ps of margin at SS
 and more at the other corners, and insertion 54 ps.
 

@@ -137,7 +137,7 @@ in the ECO stage's extraction), the reset mask, a buffer and the output
 buffer, against the east edge's 490 ps budget. The tree's repair used 2,109
 hold buffers, against 1,921 in trial 1v1-b, which had the same clock-tree
 script but the grid of release 1.0 and the capture writer before its reset
-change (``grade_1.rst``). We did not trace which of the two added them. The ECO stage's four slew buffers are not counted
+change (``grade_1.rst``). Which of the two added them was not traced. The ECO stage's four slew buffers are not counted
 as hold buffers. Skew fell by 15 ps at SS, and the latest sink is still a
 ``correct_word`` register.
 

@@ -232,8 +232,8 @@ every copy:
    bad_enables: PASS, the bench failed on all 11 copies
 
 The failures at 0.904 ns come at the first checked edge, from the random
-state that the bench starts in; we did not look for the first failure
-after the reset in those four copies.
+state that the bench starts in; the first failure after the reset was not
+looked for in those four copies.
 
 Mutants
 -------

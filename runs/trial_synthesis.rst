@@ -2,7 +2,7 @@ Trial synthesis and the lane count
 ==================================
 
 The lane rule sets ``LANES`` (2 or 4) to come nearest 50,000 placed
-instances. We synthesized the full RTL at both lane counts with the project's
+instances. The full RTL was synthesized at both lane counts with the project's
 flow (``make synth``, and ``make synth LANES=2 BUILD=build/trial_l2``) and
 placed the four-lane netlist (``make place``). Placed instances are counted as
 the sign-off tool counts ``placed_cells``: standard cells after placement and
@@ -38,8 +38,8 @@ stands.
 The count keeps growing after placement. The clock tree and hold repair of
 the first tree run brought the four-lane block to 59,107 placed cells. Had the
 rule been applied at that stage, two lanes (about 43,000) would have come
-nearer. We apply it at placement, where trial synthesis ends, and note the
+nearer. It is applied at placement, where trial synthesis ends, and note the
 growth here. Both figures stay far below the locked ceiling of 100,000 cells.
 
-The two-lane figure rests on synthesis only: we did not place a two-lane
-netlist, since its floorplan and slice map are not drawn.
+The two-lane figure rests on synthesis only: no two-lane netlist was
+placed, since its floorplan and slice map are not drawn.
