@@ -37,7 +37,7 @@
    string phase = "start";
    int seed = 1;
    int max_errors = 1;
-@@ -169,6 +188,11 @@
+@@ -169,6 +188,13 @@
    real watchdog_us = 400.0;
    int sweep_step = 1;
    string small_case = "pass2";
@@ -45,11 +45,13 @@
 +  string clamp_low_case = "saturate_low";
 +  string clamp_first_case = "saturate_first";
 +  string clamp_none_case = "peaks2";
++  string clamp_edge_high_case = "saturate_edge";
++  string clamp_edge_low_case = "saturate_edge_low";
 +  int tests_run = 0;
  
    string case_name = "";
    string case_path = "";
-@@ -211,9 +235,9 @@
+@@ -211,9 +237,9 @@
    endtask
  
    function automatic string describe_status(input logic [31:0] status);
@@ -61,7 +63,7 @@
    endfunction
  
    // WAITS
-@@ -307,7 +331,7 @@
+@@ -307,7 +333,7 @@
      u_stream_source.load({case_path, "/capture.hex"});
      u_peak_source.load({case_path, "/peaks.hex"}, case_peaks);
      u_result_sink.load(case_path, case_entries);
@@ -70,7 +72,7 @@
      case_passes = int'(u_result_sink.expect_retune[3]);
      note($sformatf("case %s: %0d peaks offered, %0d passes, retune 0x%08h", name, case_peaks, case_passes,
                     u_result_sink.expect_retune[0]));
-@@ -392,9 +416,9 @@
+@@ -392,9 +418,9 @@
      u_peak_source.expect_ready = 1'b1;
      poll_status(RUNNING | PENDING | PEAKS | OVERFLOW, {16'h0, 8'(peaks_after), 8'h0}, 60,
                  "status after the run", status);
@@ -83,7 +85,7 @@
      end
      if (int'((status & PASSES) >> 16) != case_passes) begin
        fail($sformatf("passes: expected %0d, %s", case_passes, describe_status(status)));
-@@ -409,6 +433,10 @@
+@@ -409,6 +435,10 @@
      if (value != u_result_sink.expect_retune[0]) begin
        fail($sformatf("RETUNE register 0x%08h, expected 0x%08h", value, u_result_sink.expect_retune[0]));
      end
@@ -94,7 +96,7 @@
      u_ring_master.read(OFFSET, value);
      if (value != u_result_sink.expect_retune[1]) begin
        fail($sformatf("OFFSET register %0d, expected %0d", $signed(value), $signed(u_result_sink.expect_retune[1])));
-@@ -640,8 +668,8 @@
+@@ -640,8 +670,8 @@
      u_peak_source.expect_busy = 1'b0;
      pulse_core_reset(RESET_MIN_NS);
      recover("mid-pass");
@@ -105,7 +107,7 @@
      core_cycles(2000);
      u_peak_source.expect_ready = 1'b1;
  
-@@ -802,6 +830,11 @@
+@@ -802,6 +832,11 @@
        u_peak_source.peak_words[index] = $urandom;
      end
      u_peak_source.offer(0, 40, SPREAD);
@@ -117,7 +119,7 @@
      repeat (cycles / 200) begin
        core_cycles(200);
        case ($urandom % 4)
-@@ -821,7 +854,7 @@
+@@ -821,7 +856,7 @@
      core_cycles(20);
      recover("both resets");
      read_configuration();
@@ -126,7 +128,7 @@
      u_peak_source.expect_ready = 1'b1;
      u_peak_source.offer(0, 0, BACK_TO_BACK);
      command(CLEAR);
-@@ -920,7 +953,7 @@
+@@ -920,7 +955,7 @@
      u_ring_master.read(8'h30, value);
      u_ring_master.read(8'hFC, value);
      read_status(status);
@@ -135,7 +137,7 @@
        fail($sformatf("STATUS after writes to read-only registers: %s", describe_status(status)));
      end
  
-@@ -1024,8 +1057,244 @@
+@@ -1024,8 +1059,265 @@
      check_after_run(0);
    endtask
  
@@ -266,6 +268,25 @@
 +    saturated_run(clamp_low_case, 1'b1, 1'b1);
 +  endtask
 +
++  // Slopes that clamp from bit 29 of the solve's quotient alone, one of each
++  // sign: the cases' slopes before the clamp lie in [2^29, 2^30) in
++  // magnitude, below the 2^30 that the steeper cases pass (make eco_clamp_edge
++  // checks that range in the model). Neither offset clamps.
++  task automatic test_saturation_edge();
++    phase = "slope clamped high from bit 29 alone";
++    saturated_run(clamp_edge_high_case, 1'b1, 1'b0);
++    if (u_result_sink.expect_retune[0][29:0] != 30'h1FFF_FFFF) begin
++      fail($sformatf("case %s: the model's slope %0d is not clamped high", clamp_edge_high_case,
++                     $signed(u_result_sink.expect_retune[0][29:0])));
++    end
++    phase = "slope clamped low from bit 29 alone";
++    saturated_run(clamp_edge_low_case, 1'b1, 1'b0);
++    if (u_result_sink.expect_retune[0][29:0] != 30'h2000_0000) begin
++      fail($sformatf("case %s: the model's slope %0d is not clamped low", clamp_edge_low_case,
++                     $signed(u_result_sink.expect_retune[0][29:0])));
++    end
++  endtask
++
 +  task automatic test_saturation_none();
 +    phase = "nothing clamped";
 +    saturated_run(clamp_none_case, 1'b0, 1'b0);
@@ -358,6 +379,7 @@
 +      "saturation_high": test_saturation_high();
 +      "saturation_low": test_saturation_low();
 +      "saturation_none": test_saturation_none();
++      "saturation_edge": test_saturation_edge();
 +      "saturation_cleared": test_saturation_cleared();
 +      "saturation_two_pass": test_saturation_two_pass();
 +      "saturation_resets": test_saturation_resets();
@@ -365,6 +387,7 @@
 +        test_saturation_high();
 +        test_saturation_none();
 +        test_saturation_low();
++        test_saturation_edge();
 +        test_saturation_cleared();
 +        test_saturation_resets();
 +        test_saturation_two_pass();
@@ -380,7 +403,7 @@
      if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
        core_period_ns = 0.9042;
      end
-@@ -1035,6 +1304,10 @@
+@@ -1035,6 +1327,12 @@
      void'($value$plusargs("max_errors=%d", max_errors));
      void'($value$plusargs("sweep_step=%d", sweep_step));
      void'($value$plusargs("small=%s", small_case));
@@ -388,10 +411,12 @@
 +    void'($value$plusargs("clamp_low=%s", clamp_low_case));
 +    void'($value$plusargs("clamp_first=%s", clamp_first_case));
 +    void'($value$plusargs("clamp_none=%s", clamp_none_case));
++    void'($value$plusargs("clamp_edge_high=%s", clamp_edge_high_case));
++    void'($value$plusargs("clamp_edge_low=%s", clamp_edge_low_case));
      if (test_name == "workload") begin
        watchdog_us = 1500.0;
      end
-@@ -1043,6 +1316,7 @@
+@@ -1043,6 +1341,7 @@
      ring_phase_ns = real'($urandom % 10000) / 1000.0;
      $display("INFO test %s seed %0d: core_clk %0.4f ns, ring_clk %0.1f ns starting at %0.3f ns", test_name, seed,
               core_period_ns, ring_period_ns, ring_phase_ns);
@@ -399,7 +424,7 @@
  
      fork
        forever begin
-@@ -1083,20 +1357,15 @@
+@@ -1083,20 +1382,15 @@
        release_resets();
        core_cycles(20);
        recover("power-up");

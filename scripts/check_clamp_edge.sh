@@ -39,14 +39,17 @@ rtl_files=("$rtl_dir"/*.sv)
 [ -f "$bench_sources/tb/peel_cfo_tb.sv" ] || fail "no bench in $bench_sources/tb (make eco_sources)"
 mkdir -p "$out_dir" || fail "cannot create $out_dir"
 
-# CASE
-# The slope of saturate_edge must clamp while its magnitude stays in
-# [2^29, 2^30), so that only bit 29 of the solve's quotient sets the flag.
-# The magnitude is taken as the RTL divides it, inverted when negative.
-case_name=saturate_edge
+# CASES
+# The slopes of saturate_edge (positive) and saturate_edge_low (negative)
+# must clamp while their magnitude stays in [2^29, 2^30), so that only bit 29
+# of the solve's quotient sets the flag. The magnitude is taken as the RTL
+# divides it, inverted when negative.
 case_root=$(cd "$bench_sources/tests/cases" 2>/dev/null && pwd) || fail "no cases in $bench_sources/tests/cases"
+for case_name in saturate_edge:1 saturate_edge_low:-1; do
+sign=${case_name#*:}
+case_name=${case_name%:*}
 [ -d "$case_root/$case_name" ] || fail "case $case_name not found in $case_root"
-run python3 - "$bench_sources/model" "$case_root/$case_name" <<'EOF' > "$out_dir/case.log" 2>&1
+run python3 - "$bench_sources/model" "$case_root/$case_name" "$sign" <<'EOF' > "$out_dir/case_$case_name.log" 2>&1
 import sys
 from pathlib import Path
 
@@ -71,14 +74,15 @@ print(f"raw slope {raw} ({raw / 2**29:+.4f} * 2^29), quotient {magnitude}, clamp
 print(f"passes {outcome['passes']} no_fit {outcome['no_fit']} offset_only {outcome['offset_only']} "
       f"saturated {outcome['saturated']}, case file STATUS 0x{expected[2]:08x}")
 ok = (outcome["passes"] == 1 and outcome["saturated"] and not outcome["no_fit"] and not outcome["offset_only"]
-      and expected[2] & 0x80000 and 2**29 <= magnitude < 2**30)
+      and expected[2] & 0x80000 and 2**29 <= magnitude < 2**30 and (raw < 0) == (sys.argv[3] == "-1"))
 print("CASE PASS" if ok else "CASE FAIL")
 EOF
 status=$?
-cat "$out_dir/case.log"
-[ "$status" -eq 0 ] || fail "the model run of $case_name failed with status $status, see $out_dir/case.log"
-[ "$(tail -n 1 "$out_dir/case.log")" = "CASE PASS" ] \
-  || fail "case $case_name does not clamp the slope below 2^30 in one solve, see $out_dir/case.log"
+cat "$out_dir/case_$case_name.log"
+[ "$status" -eq 0 ] || fail "the model run of $case_name failed with status $status, see $out_dir/case_$case_name.log"
+[ "$(tail -n 1 "$out_dir/case_$case_name.log")" = "CASE PASS" ] \
+  || fail "case $case_name does not clamp the slope below 2^30 with the sign $sign in one solve, see $out_dir/case_$case_name.log"
+done
 
 # The kit model ORs a write into the old word. The copy in the output folder
 # writes it, as the sign-off tool corrects it.
@@ -104,17 +108,19 @@ status=$?
 [ -x "$out_dir/obj/bench" ] || fail "no bench binary in $out_dir/obj"
 
 # SIMULATE
-# The bench's clamped-slope test on this case, at the core_clk period of the
-# 1v0 grade. It compares STATUS bit 19 after the run with the case file and
-# stops when the case does not clamp in the model.
+# The bench's test of slopes clamped from bit 29 alone on both cases, at the
+# core_clk period of the 1v0 grade. It compares STATUS bit 19 after each run
+# with the case file and stops when a case does not clamp to its sign's limit
+# in the model.
 period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
   eco/design_1v0.json) || fail "no core_clk period in eco/design_1v0.json"
-run timeout 300 "$out_dir/obj/bench" +verilator+seed+1 +test=saturation_high +clamp_high=$case_name \
+run timeout 300 "$out_dir/obj/bench" +verilator+seed+1 +test=saturation_edge \
+  +clamp_edge_high=saturate_edge +clamp_edge_low=saturate_edge_low \
   +cases="$case_root" +period_ns="$period_ns" > "$out_dir/simulation.log" 2>&1
 status=$?
 grep -E "^(BENCH|INFO test)" "$out_dir/simulation.log"
 [ "$status" -eq 0 ] || fail "the simulation failed with status $status, see $out_dir/simulation.log"
-grep -q "^BENCH FAIL" "$out_dir/simulation.log" && fail "the bench failed on $case_name, see $out_dir/simulation.log"
+grep -q "^BENCH FAIL" "$out_dir/simulation.log" && fail "the bench failed, see $out_dir/simulation.log"
 [ "$(grep "^BENCH" "$out_dir/simulation.log" | tail -n 1)" = "BENCH PASS" ] \
   || fail "the simulation did not end with BENCH PASS, see $out_dir/simulation.log"
 echo "PASS"
