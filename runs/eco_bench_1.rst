@@ -46,6 +46,11 @@ so the ECO design files keep twelve runs: ``+test=start_rules,zero_capture
    * - ``saturation_none`` (control)
      - a full fit that clamps nothing reads 0
      - ``peaks2``
+   * - ``saturation_edge``
+     - A clamped to 2^29 - 1 and to -2^29 from bit 29 of the solve's
+       quotient alone (slopes of +1.50 and -1.54 * 2^29 before the clamp),
+       ``saturated`` reads 1 after each
+     - ``saturate_edge``, ``saturate_edge_low``
    * - ``saturation_cleared``
      - a no-fit solve and an offset-only solve after a clamped one read 0
      - ``saturate``, ``peaks0``, ``saturate_low``, ``peaks1``
@@ -60,8 +65,10 @@ A refused START must leave ``peak_ready`` high, send no retune word or result,
 keep the table count, passes, flags, RETUNE and OFFSET, and set ``rejected``,
 which the next CLEAR clears. The group ``start_rules`` runs the four START
 tests in the order of the table, and ``saturation`` runs ``saturation_high``,
-``saturation_none``, ``saturation_low``, ``saturation_cleared``,
-``saturation_resets`` and ``saturation_two_pass``.
+``saturation_none``, ``saturation_low``, ``saturation_edge``,
+``saturation_cleared``, ``saturation_resets`` and ``saturation_two_pass``.
+``saturation_edge`` and its two cases joined the bench after the final builds
+of release 1.3 had begun (``eco_clamp_1.rst``).
 
 Every run now compares bit 19 with line 3 of ``expect_retune.hex``, which the
 cases of 1.3 carry, and a set flag must come with a slope of -2^29 or
@@ -222,7 +229,10 @@ The last one survives because every case that clamps has a raw slope of at
 least 2^30 in magnitude (``saturate`` 1.06 * 2^30, ``saturate_first``
 1.45 * 2^30, the others larger), so no case reaches the clamp through
 ``multiplier[29]`` alone. The clamp of the slope value itself in 1.2 has the
-same gap. A case with a raw slope between 2^29 and 2^30 would close it.
+same gap. These runs predate the cases ``saturate_edge`` and
+``saturate_edge_low``, whose raw slopes lie between 2^29 and 2^30 in
+magnitude, and the test ``saturation_edge`` that runs them; with them the
+group fails on that copy (``eco_clamp_1.rst``).
 
 Sign-off runs
 -------------

@@ -133,9 +133,13 @@ well under a second.
 Not checked
 -----------
 
+At this change:
+
 - The period of the 1v1 grade (0.8138 ns) was not run.
-- The target is not part of ``eco_checks``, and the sign-off bench runs of
-  the ECO design files do not include the case, so the sign-off mutants of
-  the ECO configuration do not see it yet.
-- No case clamps a negative slope from bit 29 alone (quotient -A - 1 in
+- The target joined ``eco_checks`` and CI in the same commit, but the
+  sign-off bench runs of the ECO design files did not include the case, so
+  the sign-off mutants of the ECO configuration did not see it.
+- No case clamped a negative slope from bit 29 alone (quotient -A - 1 in
   [2^29, 2^30)).
+
+``eco_clamp_2.rst`` closes all three.

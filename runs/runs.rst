@@ -424,6 +424,15 @@ stage. DRC is the detailed router's count at the end of routing.
      -
      -
      - ``eco_clamp_1.rst``
+   * - eco-clamp-2
+     - new case ``saturate_edge_low`` (negative slope clamped below 2^30) and test ``saturation_edge`` in the sign-off bench run ``few_peaks,saturation``: ECO bench 16 of 16 at both grades, mutants and coverage as before, ``make eco_clamp_edge`` passes on the patched RTL and fails on the RTL of 1.2 and on three copies of the flag, one of which only the new case catches
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco_clamp_2.rst``
    * - eco-dev-1
      - ECO edit, hold passes, ECO routing and finish on the final database of 1.2 (start SHA-256 bc70970b...), 15 cells placed and 44 nets routed, 3 hold buffers; sign-off failed to read the netlist (three new nets named as new cells)
      - +11.7 (flow's report, 1v1)
