@@ -326,7 +326,7 @@ PASS means signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: sign-off checks `lock,design,bench` of both grades of release 1.2 and of the ECO of release 1.3, mutants and coverage of the ECO, the model checks of 1.2 and 1.3, the four-state, latency, clock-gate and reset-edge benches on the patched RTL, the flow through placement, `signoff run --early` of both grades on the placed database, and the floorplan and scan check |
+| `make test` | the test command of CI: sign-off checks `lock,design,bench` of both grades of release 1.2 and of the ECO of release 1.3, mutants and coverage of the ECO, the model checks of 1.2 and 1.3, the four-state, latency, clock-gate and reset-edge benches and the clamp check on the patched RTL, the flow through placement, `signoff run --early` of both grades on the placed database, and the floorplan and scan check |
 | `make model` | the model's check against the committed cases |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make route` | clock tree (with the scan chains stitched again) and routing after placement |
@@ -342,6 +342,7 @@ PASS means signed off.
 | `make eco_sources`, `make eco_synth`, `make eco_model` | the patched copy of the sources in `build/eco/src`, its synthesis (the reference for equivalence) and the patched model's check |
 | `make eco_layout` | the ECO of release 1.3 on the final database of 1.2, into `build/eco/flow/` |
 | `make eco_xprop`, `eco_latency`, `eco_reset_edges`, `eco_gates`, `eco_ports` | the four-state, latency, reset-edge and clock-gate benches on the patched sources, and every output port of each locked bench run against the RTL of 1.2, each difference explained by one of the two rules |
+| `make eco_clamp_edge` | the cases `saturate_edge` and `saturate_edge_low`, whose slopes clamp from bit 29 of the solve's quotient alone, checked in the patched model and run through the patched bench's `saturation_edge` test |
 | `make eco_scan`, `eco_check_floorplan`, `eco_check_clock`, `eco_check_views`, `eco_lef`, `eco_vt_mix` | the project's checks of the ECO layout: scan shift, chain balance and slice sites, insertion and skew, views, the LEF against 1.2's, the Vt mix |
 | `make eco_paths`, `make eco_picture` | the worst paths through the added cells in each mode and corner, and the routed picture with them marked |
 | `make signoff` | the whole flow, the complete sign-off run of `GRADE` (1v0 by default) and the project's own checks, the power limit and the port comparison with 1.1 among them, then the ECO of release 1.3 with its own sign-off run and checks (`SIGNOFF_FLAGS=--record` writes the grade's rows of `runs/signoff.csv` for both) |
