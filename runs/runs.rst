@@ -478,6 +478,15 @@ stage. DRC is the detailed router's count at the end of routing.
      - 0
      - 8,478 cells, 23,830 core
      - ``signoff_6.rst``
+   * - place-10, cts-10, route-10, eco-10, finish-10, signoff-1v1-10, signoff-1v0-10
+     - rebuild of release 1.2 inside ``make signoff`` of commit 8b309f9 (two clean builds, one per grade): final database the same bytes (SHA-256 bc70970b...), SIGNOFF PASS with 28 checks each, every project check of 1.2 passing, rows of ``signoff.csv`` unchanged; both builds stopped during the ECO's routing stage, before the ECO's sign-off
+     - +27.9 (1v1), +118.3 (1v0)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 8,475 cells, 23,830 core
+     - ``signoff_7.rst``
 
 place-3, cts-2 and route-3 ran the flow of commit 704145e. The earlier runs
 used the working flow of the same afternoon. place-4 to eco-3 ran the flow

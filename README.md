@@ -30,16 +30,21 @@ own extraction, a hold pass of its own, the flow's ECO routing and finish
 `signoff/peel_cfo_eco.toml`, with the same locked limits, a frozen table
 against 1.2's database and the ECO's goals. It added 18 cells and moved,
 removed and resized none, and the LEF is 1.2's shape for shape. Its flow
-is commit adf0a32, and its records, the CI change and one check added
-after it are in the commits up to the one that last changed this
-paragraph. Its figures come from two whole `make signoff` runs, one per
-grade, each started from a clean build of commit adf0a32 in a clone of its
+is commit adf0a32, and its records, the CI change and two test additions
+made after it (commits 69404fc and 8b309f9) are in the commits up to the
+one that last changed this paragraph. Its figures come from two whole
+`make signoff` runs, one per grade, each started from a clean build of commit adf0a32 in a clone of its
 own: each rebuilt the final database of 1.2 byte for byte as run 8 had it,
 signed it off again (runs 1v1-9 and 1v0-9, SIGNOFF PASS, the rows of
 `runs/signoff.csv` unchanged), built the ECO on it and signed the ECO off
 (runs eco-1v1-1 and eco-1v0-1, SIGNOFF PASS with 29 checks), and each
 grade's release run of the ECO configuration on that layout passed 30
-checks with nothing open (`runs/signoff_6.rst`).
+checks with nothing open (`runs/signoff_6.rst`). Two clean builds of
+commit 8b309f9, which holds the test additions, rebuilt 1.2 byte for byte
+and signed it off again (runs 1v1-10 and 1v0-10, SIGNOFF PASS, every
+project check of 1.2 passing), and were stopped during the ECO's routing
+stage, before the ECO's sign-off, since they could not end within the
+working time (`runs/signoff_7.rst`).
 
     git checkout adf0a32 && make signoff GRADE=1v1 SIGNOFF_FLAGS=--record
     git checkout adf0a32 && make signoff GRADE=1v0 SIGNOFF_FLAGS=--record
@@ -195,19 +200,28 @@ rebuild of 1.2's, byte for byte (`runs/signoff_6.rst`). Its own checks were
 each seen to fail on a bad input: the port comparison with 1.2 on an RTL
 copy with a third change, the chain check of the ECO layout on a cut
 chain, and the clamp check on an RTL copy that flags only slopes of 2^30
-and more (`runs/eco_bench_1.rst`, `runs/eco_3.rst`, `runs/eco_clamp_1.rst`).
+and more and on copies that take bit 29 for one sign only
+(`runs/eco_bench_1.rst`, `runs/eco_3.rst`, `runs/eco_clamp_1.rst`,
+`runs/eco_clamp_2.rst`).
 CI (`.ci/run` on a clean clone) passed 16 of 16 steps at commit 04fc073 in
 50 minutes beside the two final builds, at the lowest priority; its run
 alone on a clean clone of 92ad388, the commit of the 1.3 records, passed
-17 of 17 steps in 17 minutes (1,029 s).
+17 of 17 steps in 17 minutes (1,029 s). On a clean clone of fbffd5e,
+whose code is that of 8b309f9, it passed 17 of 17 steps in 43 minutes
+(2,575 s) beside the builds of `runs/signoff_7.rst`, at the lowest
+priority; it was not timed alone at that commit.
 
 Open:
 - The DRC deck of the sign-off command examines 52 of the die's 260
   windows; the others were not checked.
-- `make eco_clamp_edge`, which closes the test gap of a slope clamped
-  below 2^30, was added after the commit of the final ECO builds, so those
-  runs did not run it; it passes on the released sources and in CI
-  (`runs/eco_clamp_1.rst`). No case clamps a negative slope in that range.
+- Release 1.3 is signed off by runs eco-1v1-1 and eco-1v0-1 of commit
+  adf0a32. The tests added after it, `make eco_clamp_edge` and the cases
+  `saturate_edge` and `saturate_edge_low` with the bench test
+  `saturation_edge` in the sign-off run `few_peaks,saturation`, pass on
+  the released sources at both grades (sign-off bench, mutants and coverage
+  of the ECO configuration, `runs/eco_clamp_2.rst`) and in CI, but ran in
+  no whole `make signoff` of the ECO: the clean builds of 8b309f9 were
+  stopped before the ECO's sign-off (`runs/signoff_7.rst`).
 - The port comparison with 1.2 puts the rest of a run down to a refused
   START, so `both_resets` at 1v1 is compared only up to that START
   (`runs/eco_bench_1.rst`).
