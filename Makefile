@@ -1,6 +1,7 @@
 include flow/config.mk
 include eco/eco.mk
 include eco/checks.mk
+include spare/spare.mk
 
 OPENROAD = openroad -no_init -exit
 STAGE_TCL = flow/settings.tcl flow/libraries.tcl flow/config.mk
@@ -319,7 +320,8 @@ vt_mix:
 # SIGN-OFF
 # The whole flow from a clean checkout, the sign-off command on the final
 # layout, and the project's own checks of what it doesn't measure, for
-# release 1.2 and then for the ECO of release 1.3 (eco/eco.mk).
+# release 1.2, then for the ECO of release 1.3 (eco/eco.mk) and the spare
+# cells of release 1.4 (spare/spare.mk).
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/7_finish.odb
@@ -328,4 +330,5 @@ signoff: $(BUILD)/7_finish.odb
 	  $(MAKE) -k --no-print-directory power_limit xprop latency gates ports reset_edges check_floorplan check_slices scan check_clock check_views || status=1; \
 	  $(MAKE) --no-print-directory vt_mix DATABASE=$(BUILD)/7_finish.odb || status=1; \
 	  $(MAKE) --no-print-directory eco_signoff || status=1; \
+	  $(MAKE) --no-print-directory spare_signoff || status=1; \
 	  exit $$status

@@ -100,7 +100,31 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set balanced [expr {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1}]
 verdict "scan balance" $balanced "core chains of $core_lengths flops"
-verdict "scan coverage" [expr {[dict size $visited] == $scan_count}] "[dict size $visited] of $scan_count scan flops on a chain"
+
+# Scan flops that OFF_CHAIN lists (spares, and flops that a fix retired) stay
+# off the chains. Every other scan flop is on one.
+set off_chain [dict create]
+set listed_problems {}
+if {[info exists ::env(OFF_CHAIN)]} {
+  set handle [open $::env(OFF_CHAIN)]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+      lappend listed_problems "$name is no scan flop"
+    } elseif {[dict exists $visited $inst]} {
+      lappend listed_problems "$name is on chain [dict get $visited $inst]"
+    } else {
+      dict set off_chain $inst 1
+    }
+  }
+  close $handle
+}
+set loose {}
+foreach inst [dict keys $clock_of] {
+  if {![dict exists $visited $inst] && ![dict exists $off_chain $inst]} { lappend loose [$inst getName] }
+}
+verdict "scan coverage" [expr {![llength $loose] && ![llength $listed_problems]}] \
+  "[dict size $visited] of $scan_count scan flops on a chain, [dict size $off_chain] listed off the chains[expr {[llength $loose] ? ", [llength $loose] others off, first [lindex $loose 0]" : ""}] [join $listed_problems {, }]"
 set gates 0
 set loose {}
 foreach inst [$block getInsts] {
