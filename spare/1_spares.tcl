@@ -238,8 +238,13 @@ foreach index $indices {
   lappend spares {*}$members
 }
 
+# One free site on each side of every spare keeps its pins clear of the
+# wires at the pins of its neighbours.
+set new_cells [get_cells [lmap inst [concat $spares $ties] { $inst getName }]]
+set_placement_padding -instances $new_cells -left 1 -right 1
 global_connect
 detailed_placement
+set_placement_padding -instances $new_cells -left 0 -right 0
 foreach inst $start_insts {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
@@ -248,7 +253,10 @@ check_placement
 # CLOCK LEAVES
 # Each spare flop joins the leaf of the nearest core_clk register whose clock
 # comes from the core_clk port through the tree and any clock gate, and
-# whose leaf is no port head. A leaf takes two spares at most.
+# whose leaf is no port head. A leaf takes four spares at most, and a leaf
+# that already took one is preferred within 5 um more, so that fewer leaves
+# are routed again.
+set leaf_reach 5.0
 proc clock_root {net} {
   global roots
   set leaf [$net getName]
@@ -290,14 +298,23 @@ foreach inst $spares {
   lassign [$inst getLocation] x y
   set best ""
   set best_distance Inf
+  set shared ""
+  set shared_distance Inf
   foreach register $registers {
     lassign $register rx ry leaf
     set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-    if {$distance >= $best_distance} continue
-    if {[dict exists $taken [$leaf getName]] && [dict get $taken [$leaf getName]] >= 2} continue
-    set best $leaf
-    set best_distance $distance
+    set count [expr {[dict exists $taken [$leaf getName]] ? [dict get $taken [$leaf getName]] : 0}]
+    if {$count >= 4} continue
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+    if {$count > 0 && $distance < $shared_distance} {
+      set shared $leaf
+      set shared_distance $distance
+    }
   }
+  if {$shared ne "" && $shared_distance <= $best_distance + $leaf_reach * $units} { set best $shared }
   [$inst findITerm CLK] connect $best
   dict incr taken [$best getName]
   incr flop_count
@@ -333,6 +350,14 @@ foreach tie $ties { lappend touched [[[$tie findITerm L] getNet] getName] }
 dict for {name count} $taken {
   lappend touched $name
   set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+# The detailed router stopped on this pin when it ripped up the net's old
+# wires (DRT-1231, no access point), so the net is routed again from its
+# guide.
+foreach {name pin} {u_back_end.u_regression.u_solve.is_divide_reg D} {
+  set net [[[$block findInst $name] findITerm $pin] getNet]
+  lappend touched [$net getName]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 set handle [open $out/spare_nets.txt w]
