@@ -124,7 +124,7 @@ foreach inst [dict keys $clock_of] {
   if {![dict exists $visited $inst] && ![dict exists $off_chain $inst]} { lappend loose [$inst getName] }
 }
 verdict "scan coverage" [expr {![llength $loose] && ![llength $listed_problems]}] \
-  "[dict size $visited] of $scan_count scan flops on a chain, [dict size $off_chain] listed off the chains[expr {[llength $loose] ? ", [llength $loose] others off, first [lindex $loose 0]" : ""}] [join $listed_problems {, }]"
+  "[dict size $visited] of $scan_count scan flops on a chain, [dict size $off_chain] listed off the chains[expr {[llength $loose] ? ", [llength $loose] others off, first [lindex $loose 0]" : ""}][expr {[llength $listed_problems] ? ", [join $listed_problems {, }]" : ""}]"
 set gates 0
 set loose {}
 foreach inst [$block getInsts] {
