@@ -6,7 +6,8 @@ requirements and the plan. Each finding below is a case that fails on the plan
 as first written, with its severity, the fix now in the specification, and the
 test or run that covers it. A second reading of the plan added S1 to S3.
 Row E1 is the functional change of release 1.3, made as an ECO on the layout
-of release 1.2.
+of release 1.2. Rows P1 to P5 are the hazards of the spare cells of release
+1.4, added as an ECO on the layout of 1.3.
 
 Each cover names the run in which it passed, or says that it has not run.
 Sign-off run 5 is the whole sign-off of the frozen RTL and its layout, and
@@ -170,3 +171,58 @@ has its own runs, trial-l4 and trial-l2.
        ``saturate_low``, ``saturate_first``, ``peaks2`` and ``pass2``). The
        bench runs of the ECO configuration have not run in a sign-off run
        yet.
+   * - P1
+     - A spare flop with its clock pin tied is a register without a clock,
+       which the sign-off's timing fails as unclocked.
+     - serious
+     - Spare flops hang on leaves of ``core_clk`` (two at most on a leaf, no
+       port head) with D, SI and SE tied low. A register that a fix retires
+       keeps its clock pin on its leaf.
+     - sign-off runs spares-1v1-1 and spares-1v0-1 (crossings' clocked
+       registers, unconstrained endpoints and clocks, with 196 spare flops on
+       56 leaves), ``make spare_check_clock`` (``runs/spares_2.rst``)
+   * - P2
+     - Spare flops, and flops that a later fix retires, are scan flops on no
+       chain. The chain check counts every scan flop on a chain, so it fails,
+       and a check that skipped every flop off a chain would miss a real one
+       that a fix dropped.
+     - moderate
+     - The chain check takes a named list of flops that stay off the chains
+       and still fails on any other scan flop off a chain, on a listed name
+       that is no scan flop and on a listed flop found on a chain.
+     - ``make spare_check_floorplan`` on the layout of 1.4 (196 listed off
+       the chains), seen to fail without the list and with a flop of chain 2
+       in it (``runs/spares_2.rst``)
+   * - P3
+     - Hold repair under a frozen netlist. A hold buffer moves a sink of 1.3
+       to a new net, which ``[frozen]`` netlist reports, and repair over the
+       whole block would change cells of 1.3.
+     - moderate
+     - The hold passes repair only on a miss of the sign-off's own measure
+       (no margin), opened only on the nets of 1.3 whose wires moved, with
+       buffers alone. The netlist stays in ``[frozen]`` while no buffer is
+       needed.
+     - hold passes of 1.4: worst hold 12.4 ps in both modes, no repair;
+       ``[frozen]`` netlist passed in spares-1v1-1 and spares-1v0-1
+       (``runs/spares_1.rst``, ``runs/spares_2.rst``)
+   * - P4
+     - odb refuses to connect or disconnect a pin of a ``dont_touch`` cell
+       (ODB-0370), so a metal-only edit cannot use a marked spare.
+     - moderate
+     - The metal-only edit clears the mark on each spare that it takes and
+       sets it on each cell that it retires.
+     - the trial of a metal-only fix on a copy of the layout of 1.4
+       (``runs/spares_3.rst``)
+   * - P5
+     - Machine time of the build chain. 1.2's rebuild from a clean checkout
+       took 3 h 33 min on this machine, so a clean build of 1.4, which also
+       rebuilds the ECO of 1.3 and the spares on it, does not fit a working
+       session beside its checks.
+     - serious
+     - Stages rerun on a change of their inputs' content, so a kept build
+       reruns nothing. make checks the rebuilt final databases of 1.2 and 1.3
+       against their recorded digests before the spares, and stops with the
+       stage's remedy on a difference.
+     - ``scripts/check_digests.sh`` in the build of 1.4, seen to fail on a
+       wrong database; no clean ``make signoff`` of 1.4 has run
+       (``runs/spares_1.rst``)

@@ -10,7 +10,8 @@ layout into ``build/views/1v1/`` (another folder with ``VIEWS=...``), and
 SDC files and the sign-off figures differ between the grades. The views and
 the figures below come from the layout of release 1.2 (sign-off runs 1v1-8
 and 1v0-8, views written by each run's ``make signoff``) unless another run
-is named. Release 1.3, below, keeps that layout with 18 cells added.
+is named. Release 1.3, below, keeps that layout with 18 cells added, and
+release 1.4 keeps 1.3's with 1,568 spare cells added.
 
 The outline, the signal pins and the supply pins are those of release 1.0.
 The LEF of release 1.2 equals the LEF of release 1.1 (sign-off run 1v1-7)
@@ -18,6 +19,46 @@ in its size, its 418 pins, VDD and VSS included, and every obstruction,
 shape for shape (``scripts/compare_lef.py``), and the LEF of release 1.1
 has the pins of release 1.0's. A chip built for release 1.1 takes release
 1.2 with new timing and power views and nothing else.
+
+Release 1.4
+-----------
+
+Release 1.4 is the function and the layout of release 1.3 with 1,568 spare
+cells added as an ECO on 1.3's final database: 1,372 spare gates, buffers
+and scan flops in 49 clusters over the core, and 196 TIELO cells that tie
+their inputs (``doc/spec.rst`` gives the mix and the rules). No cell of 1.3
+moved, was removed or was resized, no connection of 1.3 changed, and the
+LEF is the LEF of 1.3 shape for shape. A chip that holds 1.3 takes 1.4 with
+a new netlist, GDS, SPEF and timing views, which ``make spare_views
+GRADE=1v1`` writes into ``build/views/spare_1v1/`` and ``make
+spare_check_views`` holds to the layout. Ports, pins, registers, the scan
+chains and the scan chain file are those of 1.3. The figures in this section
+come from sign-off runs spares-1v1-1 and spares-1v0-1 (``runs/spares_2.rst``).
+
+For the netlist and GDS, every added cell is named ``spare_`` with its
+cluster's number. Spare inputs are on TIELO outputs and spare outputs are
+open. The 196 spare flops (``SDFHx1_ASAP7_75t_R``) hang on 56 leaves of
+``core_clk``, four at most on a leaf, and stay out of the scan chains. The
+spares and ties are ``dont_touch``. The router laid new wires for 609 nets:
+196 new tie nets, the 56 leaves, one net routed again after a router stop
+and 356 nets of 1.3 beside them. No hold buffer was needed.
+
+Timing, power and supply move by fractions of a ps and a few hundred uW.
+Setup is +27.7 ps at 1v1 and +118.1 ps at 1v0 (1.3: +27.8 and +118.2), and
+hold +8.3 ps at both (1.3: +7.9), on 1.3's worst paths. ``core_clk``
+insertion is 330.3, 256.8 and 217.5 ps at SS, TT and FF, and skew 59.1,
+42.6 and 36.8 ps, with the spare flops as sinks; the latest sink at SS is a
+spare flop. The standard cells draw 30.55 mW at 1v1 and 27.74 mW at 1v0,
+0.20 and 0.18 mW more than in 1.3 (the spare flops' clock pins, mostly) and
+under the limits of 1.2, the total is 71.6 and 66.8 mW, and the static drop
+is 1.43% (VSS) and 1.41% (VDD) at 1v1 and 1.35% and 1.33% at 1v0, as in
+1.3. The timing views of 1.4 must replace those of 1.3, since they come
+from the new netlist and SPEF.
+
+A fix after tape-out takes spares in metal alone: ``spare/select_fix.tcl``
+picks the nearest free spare of each kind that the fix needs and writes the
+edit, and ``spare/metal_fix.tcl`` makes and routes it (``runs/spares_3.rst``
+records a trial).
 
 Release 1.3
 -----------

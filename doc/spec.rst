@@ -491,3 +491,144 @@ handshakes.
 Flops are LVT. Clock buffers may be SLVT where the insertion budget needs
 them, and other logic takes SLVT only where a path needs it, at most 35% of
 all cells.
+
+Spare cells
+-----------
+
+Release 1.4 adds spare cells to the final layout of release 1.3, so that a
+fix found after its tape-out can be made in the metal layers alone. The
+function, the placement of every cell of 1.3, the abstract and the scan
+chains stay as they are.
+
+The spares come in clusters. Each cluster holds the cells of one change the
+size of the status flag of 1.3 (11 gates, four scan flops and three hold
+buffers), with the kinds that such a change takes and some more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 10
+
+   * - Kind
+     - Master
+     - Count
+   * - inverter
+     - INVx1_ASAP7_75t_L
+     - 2
+   * - NAND2, NOR2
+     - NAND2x1_ASAP7_75t_L, NOR2x1_ASAP7_75t_L
+     - 1 each
+   * - AND2, OR2
+     - AND2x2_ASAP7_75t_L, OR2x2_ASAP7_75t_L
+     - 1 each
+   * - NAND3, NOR3
+     - NAND3x1_ASAP7_75t_L, NOR3x1_ASAP7_75t_L
+     - 1 each
+   * - AND3, OR3
+     - AND3x1_ASAP7_75t_L, OR3x1_ASAP7_75t_L
+     - 1 each
+   * - AOI21
+     - AOI21x1_ASAP7_75t_L
+     - 2
+   * - OAI21
+     - OAI21x1_ASAP7_75t_L
+     - 1
+   * - AOI22, OAI22
+     - AOI22x1_ASAP7_75t_L, OAI22x1_ASAP7_75t_L
+     - 1 each
+   * - AO21
+     - AO21x1_ASAP7_75t_L
+     - 2
+   * - AO31
+     - AO31x2_ASAP7_75t_L
+     - 1
+   * - 2:1 multiplexer
+     - AO22x1_ASAP7_75t_L
+     - 1
+   * - XOR2
+     - XOR2x1_ASAP7_75t_L
+     - 1
+   * - hold buffer
+     - BUFx2_ASAP7_75t_L (the hold repair's buffer)
+     - 2
+   * - drive buffer
+     - BUFx4_ASAP7_75t_L
+     - 2
+   * - scan flop
+     - SDFHx1_ASAP7_75t_R (the design's own flop)
+     - 4
+   * - tie
+     - TIELOx1_ASAP7_75t_L, one for each seven spares
+     - 4
+
+The kit has no 2:1 multiplexer cell, so the AO22 serves as one, with a spare
+inverter for the complement of the select. A cluster therefore has 20 logic
+gates, four buffers, four scan flops and four ties: 32 cells on 15.82 um of
+row, 4.27 um2. The change of 1.3 used two inverters, two AOI21, two AO21 and
+one each of AND2, OR2, OR3, AOI22 and AO31. A change the size of the flag is
+taken as 12 logic gates with at least those kinds and counts, four scan flops
+and four buffers, and every placed cell of 1.3 must have that many unused
+spares within 25 um (Manhattan, centre to centre).
+
+Placement. The cluster centres stand on a lattice turned by 45 degrees with
+a pitch of 20 um, so that every point of the core lies within 20 um
+(Manhattan) of a centre, and 5 um of the 25 um are left for the spread of a
+cluster's cells around its centre. A centre on a macro or within 3 um of one
+moves to the nearest point outside, and a centre with no cell of 1.3 within
+25 um is dropped. Any cell of 1.3 that is then still more than 20 um from
+every centre gets a centre at its own place, farthest first. The lattice
+gives 39 clusters on the final layout of 1.3 and this rule adds 10 along the
+macros and the core's edges: 49 clusters, 1,372 spares and 196 ties, 1,568
+cells in all against the budget of 3% of the 57,668 placed cells of 1.3
+(1,730). The cells of a cluster are legalized on free sites around its
+centre, with every cell of 1.3 locked and one free site kept on each side
+of every spare, so that its pins stay clear of the wires at its neighbours'
+pins. They take 209 um2, 0.9% of the core.
+
+Ties. Every spare input goes to a TIELO cell of its cluster, never to a rail,
+and every spare output is open. A spare flop has D, SI and SE tied low and
+its clock pin on a leaf of ``core_clk``: the leaf of a nearby register whose
+clock comes from the ``core_clk`` port through the tree (and any clock
+gate), never a port-head leaf, with at most four spares on a leaf. A flop with
+a tied clock would be an unclocked register in the sign-off's timing. The
+spares and ties are ``dont_touch``, so that no later repair removes or
+resizes them, and their names start with ``spare_`` and the cluster number.
+Spare flops stay out of the scan chains, and the chain check takes them as a
+named list.
+
+Cost. Area 209 um2 (2.5% of the cell area of 1.3). Leakage from the kit's
+Liberty (mean over input states) is 16 nW a cluster at TT and 161 nW at SS,
+0.8 uW and 7.9 uW for the 49 clusters. The 196 spare flops add clock pin
+load to 1.3's leaves and switch only internally, since D is tied. The
+power of 1.4 less that of 1.3 in the sign-off's own workload is given in
+the record of 1.4, and the standard-cell power limit of 1.2 holds with it.
+
+A metal-only fix. ``spare/select_fix.tcl`` takes the cells that a fix needs
+(kind and the nets of each pin) or the cells that it moves, picks the
+nearest free spare of the same master or kind, and writes the edit:
+``spare/metal_fix.tcl`` then cuts each chosen spare's inputs from its tie
+net, joins its pins, cuts the output of each cell that the fix leaves
+unused and ties its inputs to the nearest spare tie, and routes the touched
+nets with every cell in its place. A spare flop that takes a register's
+place takes its clock leaf (and so its clock gate), its scan input and
+enable, and the net of its QN, which holds the next flop's scan input, so
+that the chain keeps its order and length. It also takes the register's
+name, which the retired flop gives up for ``retired_`` and the old name.
+The retired flop keeps its clock pin on its leaf, for the reason above, and
+joins the chain check's list of flops off the chains. A fix that needs a
+register in another clock-gating group joins the spare's clock pin to a
+leaf of that group's gate in the same way. The skew that the new leaf
+brings is judged by the fix's own timing run.
+
+The edit of 1.4 routes the tie nets and the leaves that took a spare flop,
+and the router moves some wires of 1.3 beside them. An edit of one cluster
+(cluster 20, beside the lanes) rerouted 140 nets: its four tie nets, its two
+leaves and 134 nets that the router moved, 48 of them within 50 um of the
+cluster and 86 farther, mostly clock nets upstream of the two leaves and
+data nets along their paths (``runs/spares_1.rst``). A cluster thus costs
+about 50 nets and a leaf up to about 40 more, part of them shared between
+leaves of one branch. With 49 clusters on 56 leaves the estimate is
+49 x 54 + 56 x 40, about 4,900 nets, above the goal of 3,000 (about 5% of
+the nets of 1.3) unless most of the far nets are shared. The edit keeps the
+leaves few for that reason: a leaf takes up to four spare flops, and a leaf
+that already took one is preferred when its register lies within 5 um more
+than the nearest.

@@ -138,3 +138,8 @@ spare_trial: spare_trial_layout $(ECO_BUILD)/synth/1_synth.v $(ECO_BUILD)/source
 	  DATABASE=$(SPARE_TRIAL)/7_finish.odb CHAINS=$(ECO_FLOW)/scan_chains.txt SCAN_DIR=$(SPARE_TRIAL)/scan \
 	    bash scripts/check_scan.sh || status=1; \
 	  exit $$status
+
+# Placement picture with the spares highlighted: make spare_picture [IMAGE=...]
+.PHONY: spare_picture
+spare_picture: $(SPARE_DB)
+	DATABASE=$(SPARE_DB) IMAGE=$(or $(IMAGE),runs/spares.png) QT_QPA_PLATFORM=offscreen $(OPENROAD) spare/picture.tcl
