@@ -143,3 +143,13 @@ spare_trial: spare_trial_layout $(ECO_BUILD)/synth/1_synth.v $(ECO_BUILD)/source
 .PHONY: spare_picture
 spare_picture: $(SPARE_DB)
 	DATABASE=$(SPARE_DB) IMAGE=$(or $(IMAGE),runs/spares.png) QT_QPA_PLATFORM=offscreen $(OPENROAD) spare/picture.tcl
+
+# Worst slack at the pins of the rerouted nets of 1.3, in 1.3 and in 1.4:
+# make spare_rerouted_slack GRADE=1v1
+.PHONY: spare_rerouted_slack
+spare_rerouted_slack: $(SPARE_DB)
+	$(GRADE_ENV) DATABASE=$(SPARE_START) SPEF=$(ECO_FLOW)/7_finish.spef NETS=$(SPARE_FLOW)/rerouted_moved.txt \
+	  SLACK=$(SPARE_FLOW)/rerouted_slack_13.txt $(OPENROAD) spare/rerouted_slack.tcl > $(SPARE_FLOW)/rerouted_slack_13.log 2>&1
+	$(GRADE_ENV) DATABASE=$(SPARE_DB) SPEF=$(SPARE_FLOW)/7_finish.spef NETS=$(SPARE_FLOW)/rerouted_moved.txt \
+	  SLACK=$(SPARE_FLOW)/rerouted_slack_14.txt $(OPENROAD) spare/rerouted_slack.tcl > $(SPARE_FLOW)/rerouted_slack_14.log 2>&1
+	python3 spare/slack_change.py $(SPARE_FLOW)/rerouted_slack_13.txt $(SPARE_FLOW)/rerouted_slack_14.txt
