@@ -58,6 +58,8 @@ foreach line [split $report \n] {
     set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
     set ends [llength [get_pins -quiet $name]]
   }
+  # An open output pin (a spare cell's) has no net, and the timer gives NULL
+  if {$net eq "NULL"} { set net "" }
   if {!$ends || ($net ne "" && [llength [get_pins -of_objects $net]] + [llength [get_ports -of_objects $net]] > 1)} {
     lappend loaded $name
   }
