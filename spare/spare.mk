@@ -129,14 +129,18 @@ spare_trial_layout: $(SPARE_DB)
 	  > $(SPARE_TRIAL)/metal_fix.log 2>&1 || (tail -20 $(SPARE_TRIAL)/metal_fix.log; false)
 	BUILD=$(SPARE_TRIAL) $(OPENROAD) flow/7_finish.tcl > $(SPARE_TRIAL)/7_finish.log 2>&1 || (tail -20 $(SPARE_TRIAL)/7_finish.log; false)
 
+# The two grades' runs and the scan shift run side by side.
 spare_trial: spare_trial_layout $(ECO_BUILD)/synth/1_synth.v $(ECO_BUILD)/sources
 	signoff run signoff/peel_cfo_spares_trial.toml -D grade=1v1 -j 10 --only $(SPARE_TRIAL_CHECKS) \
-	  --out build/signoff/$(DESIGN)_spares_trial-1v1; \
-	  status=$$?; \
-	  signoff run signoff/peel_cfo_spares_trial.toml -D grade=1v0 -j 10 --only timing \
-	    --out build/signoff/$(DESIGN)_spares_trial-1v0 || status=1; \
+	  --out build/signoff/$(DESIGN)_spares_trial-1v1 > $(SPARE_TRIAL)/signoff_1v1.log 2>&1 & first=$$!; \
+	  signoff run signoff/peel_cfo_spares_trial.toml -D grade=1v0 -j 4 --only timing \
+	    --out build/signoff/$(DESIGN)_spares_trial-1v0 > $(SPARE_TRIAL)/signoff_1v0.log 2>&1 & second=$$!; \
 	  DATABASE=$(SPARE_TRIAL)/7_finish.odb CHAINS=$(ECO_FLOW)/scan_chains.txt SCAN_DIR=$(SPARE_TRIAL)/scan \
-	    bash scripts/check_scan.sh || status=1; \
+	    bash scripts/check_scan.sh; \
+	  status=$$?; \
+	  wait $$first || status=1; \
+	  wait $$second || status=1; \
+	  tail -n 3 $(SPARE_TRIAL)/signoff_1v1.log $(SPARE_TRIAL)/signoff_1v0.log; \
 	  exit $$status
 
 # Placement picture with the spares highlighted: make spare_picture [IMAGE=...]
