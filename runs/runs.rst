@@ -487,6 +487,51 @@ stage. DRC is the detailed router's count at the end of routing.
      - 0
      - 8,475 cells, 23,830 core
      - ``signoff_7.rst``
+   * - eco-13-rebuild, eco-1v1-2, eco-1v0-2
+     - ECO of release 1.3 rebuilt by make from the kept build of 8b309f9 (extraction, hold passes, ECO route, finish); final database SHA-256 8db53b4e6d61..., the recorded prefix; sign-off of 1.3's configuration at both grades, SIGNOFF PASS with 30 checks, figures equal to the rows of ``signoff.csv``
+     - +27.8 (1v1), +118.2 (1v0)
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 8,478 cells, 23,830 core
+     - ``spares_1.rst``
+   * - spare-one
+     - edit of one spare cluster (cluster 20) on 1.2's final database, for the estimate of rerouted nets: 4 new nets and 136 nets of the start rerouted, 134 of them moved by the router
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - ``spares_1.rst``
+   * - spare-edit-1
+     - whole spare edit on 1.3's final database (49 clusters, 123 leaves): the detailed router stopped in its third pass with 622 violations left (DRT-1231, no access point on ``is_divide_reg/D``)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 622
+     - not reached
+     - ``spares_1.rst``
+   * - spare-edit-2, spares-1v1-1, spares-1v0-1
+     - whole spare edit with padding, 56 leaves and the stopped net routed again: 1,568 cells added, 609 nets rerouted (608 by sign-off's count), no hold buffer; SIGNOFF PASS with 29 checks at both grades, every project check of 1.4 passing
+     - +27.7 (1v1), +118.1 (1v0)
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 8,687 cells, 23,830 core
+     - ``spares_2.rst``
+   * - spare-trial
+     - trial of a metal-only fix on a copy of 1.4 (three cells of 1.3 moved onto spares, old cells tied), 19 nets edited and 72 rerouted, no cell placed; frozen base layers, equiv, rtl, timing at both grades, routing, DRC, LVS and scan shift passed (SIGNOFF PARTIAL, as ``--only`` gives); not released
+     - +26.8 (1v1), +117.2 (1v0)
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 8,687 cells, 23,830 core
+     - ``spares_3.rst``
 
 place-3, cts-2 and route-3 ran the flow of commit 704145e. The earlier runs
 used the working flow of the same afternoon. place-4 to eco-3 ran the flow
@@ -508,3 +553,6 @@ eco-1v1-1, eco-1v0-1, release-eco-1v1-1 and release-eco-1v0-1 (flow of
 adf0a32); the eco-dev runs and the final builds ran at eight threads, the
 two final builds side by side. The 1v1 trials and the signoff-7 rows ran
 their flow stages at eight threads, two runs side by side.
+Release 1.4 signs them off by spares-1v1-1 and spares-1v0-1 (flow of
+87864c3); spare-edit-1 and spare-edit-2 ran at eight threads, spare-one at
+four, and the 1.3 rebuild at eight.

@@ -12,11 +12,45 @@ clock (`core_clk`) comes in two speed grades of one layout: 1,105.92 MHz
 (grade 1v0) and 1,228.80 MHz (grade 1v1), nine and ten times the sample rate.
 A scan of 128 candidates takes 66.7 us at 1v0 and 60.0 us at 1v1. Release
 1.3 accepts START only with a stored capture and flags a clamped slope in
-STATUS, as an ECO on the layout of release 1.2.
+STATUS, as an ECO on the layout of release 1.2, and release 1.4 adds spare
+cells to the layout of 1.3, so that a later fix can be made in the metal
+layers alone.
 
-![Routed layout of release 1.3, with the cells that the ECO added marked](runs/routed_eco.png)
+![Placement of release 1.4, with the 49 clusters of spare cells highlighted](runs/spares.png)
 
 ## Releases
+
+Release 1.4 is the function and the layout of release 1.3 with 1,568 spare
+cells: 1,372 gates, buffers and scan flops in 49 clusters, each within 25 um
+of every placed cell of 1.3, and 196 tie cells (the plan is in
+`doc/spec.rst`, section Spare cells). Release 1.3's RTL, flow, patches, ECO
+scripts and sign-off configurations stay as they are, so that make rebuilds
+1.3's final database (1.2's, then the ECO of 1.3), and checks it against
+the recorded digest (`spare/digests.txt`) before the spare edit
+`spare/1_spares.tcl` runs on it, followed by the flow's extraction, a hold
+pass of its own and the flow's ECO and finish stages (`spare/spare.mk`).
+Release 1.4 has its own sign-off configuration per grade,
+`signoff/peel_cfo_spares.toml`, with 1.3's RTL, bench and netlist, the
+locked limits, a frozen table against 1.3's database (ports, logic,
+netlist, clock tree, placement, pins, pin order, outline, with only the
+spares and ties excepted) and goals on the added, removed, moved and
+resized cells and the rerouted nets. It added 1,568 cells and moved,
+removed and resized none, no hold buffer was needed, 608 nets were rerouted, and every target of 1.3
+holds at both grades (sign-off runs spares-1v1-1 and spares-1v0-1, SIGNOFF
+PASS with 29 checks, every project check of the layout passing, the view
+check after a fix of its own for open output pins, `runs/spares_2.rst`).
+Its flow is commit 87864c3, and its records are in the commits up to the one that last changed this paragraph. The database
+of 1.3 that it started from was make's rebuild from a kept build of 1.2,
+with the recorded digest, and was signed off again with 1.3's own
+configuration (`runs/spares_1.rst`). No whole `make signoff` from a clean
+checkout has run for 1.4, and its release runs (`--release`) have not run.
+
+    git checkout 87864c3 && make signoff GRADE=1v1 SIGNOFF_FLAGS=--record
+    git checkout 87864c3 && make signoff GRADE=1v0 SIGNOFF_FLAGS=--record
+
+Each of these rebuilds release 1.2 from a clean checkout, signs it off,
+builds the ECO of 1.3 and signs it off, then adds the spares and signs
+1.4 off.
 
 Release 1.3 changes two rules of the function as an ECO on the final
 layout of 1.2: a START is accepted only when a full capture is stored, and
@@ -102,7 +136,9 @@ built for the other one.
 
 ## Targets and results
 
-Figures of release 1.3 come from the ECO's sign-off runs eco-1v1-1 and
+Figures of release 1.4 come from the sign-off runs spares-1v1-1 and
+spares-1v0-1 (flow of commit 87864c3, `runs/spares_2.rst`), those of
+release 1.3 from the ECO's sign-off runs eco-1v1-1 and
 eco-1v0-1 (flow of commit adf0a32, `runs/signoff_6.rst`), those of release
 1.2 from sign-off runs 1v1-8 and 1v0-8 (flow of
 commit aee7c39, `runs/signoff_5.rst`, `runs/power_2.rst`), those of release
@@ -111,29 +147,29 @@ those of release 1.0 from run 6 (flow of d149de6, `runs/signoff_3.rst`).
 Checks on the layout alone (clock tree, scan, slices, floorplan, Vt mix)
 give one figure for both grades of a release.
 
-| Target | Limit | 1.0 (run 6) | 1.1, 1v0 (run 1v0-7) | 1.1, 1v1 (run 1v1-7) | 1.2, 1v0 (run 1v0-8) | 1.2, 1v1 (run 1v1-8) | 1.3, 1v0 (run eco-1v0-1) | 1.3, 1v1 (run eco-1v1-1) |
-|---|---|---|---|---|---|---|---|---|
-| `core_clk` period | 904.2 ps (1v0), 813.8 ps (1v1) | 904.2 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps |
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 27 checks | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks |
-| Release run | SIGNOFF PASS, nothing open | | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
-| Setup, every mode and corner | WNS >= 0 | +63.8 ps | +113.1 ps | +22.7 ps | +118.3 ps | +27.9 ps | +118.2 ps | +27.8 ps |
-| Hold, every mode and corner | WNS >= 0 | +5.3 ps | +5.9 ps | +5.9 ps | +8.0 ps | +8.0 ps | +7.9 ps | +7.9 ps |
-| Standard-cell power (workload, TT) | 1.2 and 1.3: <= 90% of 1.1 (28.82 mW at 1v0, 31.76 mW at 1v1) | | 32.02 mW | 35.29 mW | 27.56 mW | 30.35 mW | 27.56 mW | 30.35 mW |
-| Power (workload, TT) | | 70.8 mW | 71.1 mW | 76.3 mW | 66.6 mW | 71.4 mW | 66.6 mW | 71.4 mW |
-| Static IR drop | <= 2% per rail | VSS 1.89%, VDD 1.40% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% |
-| `core_clk` insertion, SS / TT / FF | <= 350 ps at every corner | 295.6 / 238.8 / 208.9 ps | 297.5 / 241.5 / 211.9 ps | same layout | 328.0 / 256.0 / 217.1 ps | same layout | 328.5 / 256.3 / 217.4 ps | same layout |
-| `core_clk` skew, SS / TT / FF | <= 80 ps at every corner | 64.0 / 50.8 / 43.6 ps | 49.0 / 46.2 / 45.4 ps | same layout | 57.2 / 42.0 / 36.3 ps | same layout | 57.6 / 42.3 / 36.6 ps | same layout |
-| Throughput | <= 576 cycles per candidate | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 |
-| Outline | die <= 25,220 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 |
-| Cells in the final layout | 100,000 ceiling | 56,579 (54,284 synthesized) | 56,940 (54,313 synthesized) | same layout | 57,650 (54,472 synthesized) | same layout | 57,668 (18 added by the ECO) | same layout |
-| SLVT share | <= 35% of cells | 1.0% (558) | 1.0% (575 of 56,940) | same layout | 0.1% (63 of 57,650; 9,923 RVT flops) | same layout | 0.1% (63 of 57,668) | same layout |
-| Hold buffers | | 1,949 | 2,177 (2,109 after the tree, 49 at global route, 19 in the ECO stage) | same layout | 2,559 (2,363, 149, 47) | same layout | 2,562 (3 added by the ECO) | same layout |
-| Sliced registers on their sites | within 1 um | 4,524 of 4,524 | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout |
-| Scan chains | shift through every chain | 8 of 8 | 8 of 8 | same layout | 8 of 8 | same layout | 8 of 8 (chains 0, 2, 5 and 6 one flop longer) | same layout |
-| Handshake ports around each reset | the interface's edges | not checked | 17 of 17 cases | same RTL | 17 of 17 cases | same RTL | 17 of 17 cases (patched RTL) | same RTL |
-| Ports against 1.1 | every port in every cycle | | | | 24 of 24 bench runs equal | same RTL | against 1.2: 24 of 24 runs, every difference explained | same RTL |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 |
-| Supply pins and LEF | unchanged | | 418 of 418 LEF pins equal to 1.0's | same layout | LEF equal to 1.1's, shape for shape | same layout | LEF equal to 1.2's, shape for shape | same layout |
+| Target | Limit | 1.0 (run 6) | 1.1, 1v0 (run 1v0-7) | 1.1, 1v1 (run 1v1-7) | 1.2, 1v0 (run 1v0-8) | 1.2, 1v1 (run 1v1-8) | 1.3, 1v0 (run eco-1v0-1) | 1.3, 1v1 (run eco-1v1-1) | 1.4, 1v0 (run spares-1v0-1) | 1.4, 1v1 (run spares-1v1-1) |
+|---|---|---|---|---|---|---|---|---| --- | --- |
+| `core_clk` period | 904.2 ps (1v0), 813.8 ps (1v1) | 904.2 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 27 checks | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
+| Release run | SIGNOFF PASS, nothing open | | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | not run | not run |
+| Setup, every mode and corner | WNS >= 0 | +63.8 ps | +113.1 ps | +22.7 ps | +118.3 ps | +27.9 ps | +118.2 ps | +27.8 ps | +118.1 ps | +27.7 ps |
+| Hold, every mode and corner | WNS >= 0 | +5.3 ps | +5.9 ps | +5.9 ps | +8.0 ps | +8.0 ps | +7.9 ps | +7.9 ps | +8.3 ps | +8.3 ps |
+| Standard-cell power (workload, TT) | 1.2 to 1.4: <= 90% of 1.1 (28.82 mW at 1v0, 31.76 mW at 1v1) | | 32.02 mW | 35.29 mW | 27.56 mW | 30.35 mW | 27.56 mW | 30.35 mW | 27.74 mW | 30.55 mW |
+| Power (workload, TT) | | 70.8 mW | 71.1 mW | 76.3 mW | 66.6 mW | 71.4 mW | 66.6 mW | 71.4 mW | 66.8 mW | 71.6 mW |
+| Static IR drop | <= 2% per rail | VSS 1.89%, VDD 1.40% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% |
+| `core_clk` insertion, SS / TT / FF | <= 350 ps at every corner | 295.6 / 238.8 / 208.9 ps | 297.5 / 241.5 / 211.9 ps | same layout | 328.0 / 256.0 / 217.1 ps | same layout | 328.5 / 256.3 / 217.4 ps | same layout | 330.3 / 256.8 / 217.5 ps | same layout |
+| `core_clk` skew, SS / TT / FF | <= 80 ps at every corner | 64.0 / 50.8 / 43.6 ps | 49.0 / 46.2 / 45.4 ps | same layout | 57.2 / 42.0 / 36.3 ps | same layout | 57.6 / 42.3 / 36.6 ps | same layout | 59.1 / 42.6 / 36.8 ps | same layout |
+| Throughput | <= 576 cycles per candidate | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 |
+| Outline | die <= 25,220 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 |
+| Cells in the final layout | 100,000 ceiling | 56,579 (54,284 synthesized) | 56,940 (54,313 synthesized) | same layout | 57,650 (54,472 synthesized) | same layout | 57,668 (18 added by the ECO) | same layout | 59,236 (1,568 spares and ties) | same layout |
+| SLVT share | <= 35% of cells | 1.0% (558) | 1.0% (575 of 56,940) | same layout | 0.1% (63 of 57,650; 9,923 RVT flops) | same layout | 0.1% (63 of 57,668) | same layout | 0.1% (63 of 59,236) | same layout |
+| Hold buffers | | 1,949 | 2,177 (2,109 after the tree, 49 at global route, 19 in the ECO stage) | same layout | 2,559 (2,363, 149, 47) | same layout | 2,562 (3 added by the ECO) | same layout | 2,562 (none added) | same layout |
+| Sliced registers on their sites | within 1 um | 4,524 of 4,524 | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout |
+| Scan chains | shift through every chain | 8 of 8 | 8 of 8 | same layout | 8 of 8 | same layout | 8 of 8 (chains 0, 2, 5 and 6 one flop longer) | same layout | 8 of 8 (1.3's chains; 196 spare flops off them) | same layout |
+| Handshake ports around each reset | the interface's edges | not checked | 17 of 17 cases | same RTL | 17 of 17 cases | same RTL | 17 of 17 cases (patched RTL) | same RTL | 1.3's RTL | same RTL |
+| Ports against 1.1 | every port in every cycle | | | | 24 of 24 bench runs equal | same RTL | against 1.2: 24 of 24 runs, every difference explained | same RTL | 1.3's RTL | same RTL |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 |
+| Supply pins and LEF | unchanged | | 418 of 418 LEF pins equal to 1.0's | same layout | LEF equal to 1.1's, shape for shape | same layout | LEF equal to 1.2's, shape for shape | same layout | LEF equal to 1.3's, shape for shape | same layout |
 
 Insertion and skew come from `make check_clock`, the Vt share from
 `make vt_mix`, sliced registers from `make check_slices`, the scan shift
@@ -203,6 +239,20 @@ chain, and the clamp check on an RTL copy that flags only slopes of 2^30
 and more and on copies that take bit 29 for one sign only
 (`runs/eco_bench_1.rst`, `runs/eco_3.rst`, `runs/eco_clamp_1.rst`,
 `runs/eco_clamp_2.rst`).
+Release 1.4 is signed off at both grades as an ECO on 1.3's final
+database: 1,568 spare and tie cells added and none moved, removed or
+resized, the frozen table (ports, logic, netlist, clock tree, placement,
+pins, pin order, outline) unchanged outside the spares, 608 nets rerouted
+against a goal of 3,000, no hold buffer, every target of 1.3 held, and
+every placed cell of 1.3 with a change's spares within 25 um
+(`runs/spares_2.rst`). The spare check, the chain check's list of flops
+off the chains and the digest check were each seen to fail on a bad input
+(`runs/spares_1.rst`, `runs/spares_2.rst`). A recorded trial on a copy of
+the layout of 1.4 moved
+a gate, a hold buffer and a scan flop of 1.3's ECO onto spares in metal
+alone, with the project's selection and metal-edit scripts, and passed the
+frozen base layers, equivalence, timing at both grades, routing, DRC, LVS
+and a scan shift through the moved flop's chain (`runs/spares_3.rst`).
 CI (`.ci/run` on a clean clone) passed 16 of 16 steps at commit 04fc073 in
 50 minutes beside the two final builds, at the lowest priority; its run
 alone on a clean clone of 92ad388, the commit of the 1.3 records, passed
@@ -214,6 +264,26 @@ priority; it was not timed alone at that commit.
 Open:
 - The DRC deck of the sign-off command examines 52 of the die's 260
   windows; the others were not checked.
+- Release 1.4 has had no whole `make signoff` from a clean checkout and no
+  release run (`--release`). Its layout was built by make in a build
+  folder kept from the clean builds of 8b309f9, which held 1.2's final
+  database and 1.3's edit; make finished 1.3 there, and both final
+  databases matched their recorded digests. On this machine a clean build of 1.2 alone took
+  3 h 33 min (`runs/signoff_7.rst`), so the whole chain does not fit one
+  working session beside its checks.
+- The spare edit's detailed router works over the whole block (44 minutes)
+  and stopped once on a pin of an untouched net (DRT-1231,
+  `runs/spares_1.rst`). The script now routes that net again from its
+  guide; another build could stop on another pin in the same way.
+- The estimate of rerouted nets from one cluster (about 4,900) was far
+  above the 608 of the whole edit, and the effect of the padding and of
+  the shared leaves on that figure was not measured apart.
+- CI runs no check of the configuration of 1.4: its RTL, bench and cases
+  are 1.3's, whose lock, design and bench checks CI runs, and its layout is
+  not built in CI.
+- The picture at the top shows the placement of 1.4 with the spares
+  highlighted and without the wires; the routed picture of 1.3 with its
+  ECO cells marked is `runs/routed_eco.png`.
 - Release 1.3 is signed off by runs eco-1v1-1 and eco-1v0-1 of commit
   adf0a32. The tests added after it, `make eco_clamp_edge` and the cases
   `saturate_edge` and `saturate_edge_low` with the bench test
@@ -260,6 +330,18 @@ Open:
 - The shift mode has no Liberty model.
 - The clock check extracts the database again to hold the SPEF to it; a
   change to the finish stage's extraction must be made in the check too.
+
+## Release 1.4
+
+Release 1.4 is release 1.3 with the spare cells: `spare/` holds the edit,
+the hold pass, the make rules, the recorded digests of 1.2 and 1.3, the
+selection and metal-edit scripts for a later fix and the fix of the trial;
+`signoff/peel_cfo_spares.toml` signs it off and
+`signoff/peel_cfo_spares_trial.toml` judges the trial. `make spare_views
+GRADE=...` writes the views of each grade from the layout of 1.4 into
+`build/views/spare_GRADE/`. For software nothing changes. For the chip, the
+LEF, ports, pins and scan chain file are 1.3's, and the netlist, GDS, SPEF
+and timing views are new (`doc/integration.rst`).
 
 ## Release 1.3
 
@@ -321,8 +403,9 @@ its outline, pins and supply pins are the same. The known limits of release
 | `constraints/` | SDC of the functional and scan-shift modes, with the grade's period from `CORE_PERIOD_PS` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with the slice site map |
 | `eco/` | release 1.3: patches of the RTL, bench, cases and model, the ECO's edit and hold scripts, its make rules and checks, the path report and the marked picture |
+| `spare/` | release 1.4: the spare edit and hold scripts, make rules, the recorded digests of 1.2 and 1.3, the selection and metal-edit scripts of a later fix, the trial's fix, the count of rerouted nets and the picture |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
-| `signoff/` | sign-off configurations of release 1.2 (`peel_cfo.toml`) and of the ECO of 1.3 (`peel_cfo_eco.toml`), each with one variant per grade, locked limits and open items |
+| `signoff/` | sign-off configurations of release 1.2 (`peel_cfo.toml`), of the ECO of 1.3 (`peel_cfo_eco.toml`) and of the spares of 1.4 (`peel_cfo_spares.toml`), each with one variant per grade, of the metal-only trial on 1.4 (`peel_cfo_spares_trial.toml`), locked limits and open items |
 | `runs/` | run table, run records, layout picture and report excerpts |
 | `design.json`, `design_1v1.json` | design files of grades 1v0 and 1v1, equal but for `core_clk`'s period (those of the ECO are `eco/design_1v0.json` and `eco/design_1v1.json`) |
 
@@ -359,7 +442,11 @@ PASS means signed off.
 | `make eco_clamp_edge` | the cases `saturate_edge` and `saturate_edge_low`, whose slopes clamp from bit 29 of the solve's quotient alone, checked in the patched model and run through the patched bench's `saturation_edge` test |
 | `make eco_scan`, `eco_check_floorplan`, `eco_check_clock`, `eco_check_views`, `eco_lef`, `eco_vt_mix` | the project's checks of the ECO layout: scan shift, chain balance and slice sites, insertion and skew, views, the LEF against 1.2's, the Vt mix |
 | `make eco_paths`, `make eco_picture` | the worst paths through the added cells in each mode and corner, and the routed picture with them marked |
-| `make signoff` | the whole flow, the complete sign-off run of `GRADE` (1v0 by default) and the project's own checks, the power limit and the port comparison with 1.1 among them, then the ECO of release 1.3 with its own sign-off run and checks (`SIGNOFF_FLAGS=--record` writes the grade's rows of `runs/signoff.csv` for both) |
+| `make spare_layout` | the spares of release 1.4 on the final database of 1.3, into `build/spare/flow/`, after `make spare_digests` has held the rebuilt databases of 1.2 and 1.3 to `spare/digests.txt` |
+| `make spare_check_spares`, `spare_check_floorplan`, `spare_scan`, `spare_check_clock`, `spare_check_views`, `spare_lef`, `spare_vt_mix`, `spare_power_limit` | the project's checks of the layout of 1.4: spares within 25 um of every cell (`SPARE_CHECK_OPTIONS="--radius 20"` or `--leave-out spare_37_` to see it fail), chains with the spare flops as the only flops off them, slice sites, scan shift, insertion and skew, views, the LEF against 1.3's, the Vt mix and the power limit |
+| `make spare_trial` | the metal-only fix of `spare/trial_fix.txt` on a copy of the layout of 1.4 (`build/spare/trial/`), its checks with `signoff run --only` at both grades and a scan shift |
+| `make spare_picture` | the placement picture of 1.4 with the spares highlighted |
+| `make signoff` | the whole flow, the complete sign-off run of `GRADE` (1v0 by default) and the project's own checks, the power limit and the port comparison with 1.1 among them, then the ECO of release 1.3 and the spares of release 1.4, each with its own sign-off run and checks (`SIGNOFF_FLAGS=--record` writes the grade's rows of `runs/signoff.csv` for all three) |
 
 A stage runs again when the content of its inputs changes, so a new
 checkout over a kept `build/` runs nothing. `build/` is scratch and never
