@@ -628,7 +628,8 @@ data nets along their paths (``runs/spares_1.rst``). A cluster thus costs
 about 50 nets and a leaf up to about 40 more, part of them shared between
 leaves of one branch. With 49 clusters on 56 leaves the estimate is
 49 x 54 + 56 x 40, about 4,900 nets, above the goal of 3,000 (about 5% of
-the nets of 1.3) unless most of the far nets are shared. The edit keeps the
-leaves few for that reason: a leaf takes up to four spare flops, and a leaf
+the nets of 1.3) unless most of the far nets are shared. The whole edit
+rerouted 608 nets (``runs/spares_2.rst``), so most of them were. The edit
+keeps the leaves few for that reason: a leaf takes up to four spare flops, and a leaf
 that already took one is preferred when its register lies within 5 um more
 than the nearest.

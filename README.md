@@ -446,6 +446,7 @@ PASS means signed off.
 | `make spare_check_spares`, `spare_check_floorplan`, `spare_scan`, `spare_check_clock`, `spare_check_views`, `spare_lef`, `spare_vt_mix`, `spare_power_limit` | the project's checks of the layout of 1.4: spares within 25 um of every cell (`SPARE_CHECK_OPTIONS="--radius 20"` or `--leave-out spare_37_` to see it fail), chains with the spare flops as the only flops off them, slice sites, scan shift, insertion and skew, views, the LEF against 1.3's, the Vt mix and the power limit |
 | `make spare_trial` | the metal-only fix of `spare/trial_fix.txt` on a copy of the layout of 1.4 (`build/spare/trial/`), its checks with `signoff run --only` at both grades and a scan shift |
 | `make spare_picture` | the placement picture of 1.4 with the spares highlighted |
+| `make spare_rerouted_slack GRADE=...` | the worst setup and hold slack at the pins of each rerouted net of 1.3, in 1.3 and in 1.4 |
 | `make signoff` | the whole flow, the complete sign-off run of `GRADE` (1v0 by default) and the project's own checks, the power limit and the port comparison with 1.1 among them, then the ECO of release 1.3 and the spares of release 1.4, each with its own sign-off run and checks (`SIGNOFF_FLAGS=--record` writes the grade's rows of `runs/signoff.csv` for all three) |
 
 A stage runs again when the content of its inputs changes, so a new
