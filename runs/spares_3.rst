@@ -110,6 +110,17 @@ side, finished it.)
    scan shift: PASS
    check_scan: PASS
 
+The chain check on the trial's layout, with the list of flops off the
+chains made of the spare flops less ``spare_31_flop_4`` and with
+``retired_status_saturated_reg``, passed (run by hand, ``SCAN_DB`` and
+``OFF_CHAIN`` as ``make spare_check_floorplan`` sets them):
+
+.. code-block:: text
+
+   PASS scan chain 2           1347 flops on core_clk
+   PASS scan coverage          9928 of 10124 scan flops on a chain, 196 listed off the chains
+   check_floorplan: PASS
+
 ``base_layers`` holds the same masters at the same places, fillers
 included, so the trial placed, moved, resized and removed nothing. The
 command's cell figures (1 added, 1 removed, 1 moved) follow names alone:
