@@ -514,8 +514,8 @@ stage. DRC is the detailed router's count at the end of routing.
      - 622
      - not reached
      - ``spares_1.rst``
-   * - spare-edit-2, spares-1v1-1, spares-1v0-1
-     - whole spare edit with padding, 56 leaves and the stopped net routed again: 1,568 cells added, 609 nets rerouted (608 by sign-off's count), no hold buffer; SIGNOFF PASS with 29 checks at both grades, every project check of 1.4 passing
+   * - spare-edit-2, spares-1v1-1, spares-1v0-1, release-spares-1v1-1, release-spares-1v0-1
+     - whole spare edit with padding, 56 leaves and the stopped net routed again: 1,568 cells added, 609 nets rerouted (608 by sign-off's count), no hold buffer; SIGNOFF PASS with 29 checks at both grades, every project check of 1.4 passing; release runs SIGNOFF PASS with 30 checks, nothing open
      - +27.7 (1v1), +118.1 (1v0)
      - 0
      - +8.3
@@ -553,6 +553,6 @@ eco-1v1-1, eco-1v0-1, release-eco-1v1-1 and release-eco-1v0-1 (flow of
 adf0a32); the eco-dev runs and the final builds ran at eight threads, the
 two final builds side by side. The 1v1 trials and the signoff-7 rows ran
 their flow stages at eight threads, two runs side by side.
-Release 1.4 signs them off by spares-1v1-1 and spares-1v0-1 (flow of
-87864c3); spare-edit-1 and spare-edit-2 ran at eight threads, spare-one at
+Release 1.4 signs them off by spares-1v1-1, spares-1v0-1,
+release-spares-1v1-1 and release-spares-1v0-1 (flow of 87864c3); spare-edit-1 and spare-edit-2 ran at eight threads, spare-one at
 four, and the 1.3 rebuild at eight.

@@ -176,6 +176,18 @@ The project's two new checks were run on the placement of the second edit
 The last line lacked a comma before the listed flop's problem, and commit
 87864c3 added it. The digest check was seen to fail in ``spares_1.rst``.
 
-Not run: the release runs (``--release``) of this configuration, and a
-whole ``make signoff`` from a clean checkout, which rebuilds 1.2 and 1.3
-before the spares (see the review table, P5).
+Release runs
+------------
+
+Each grade's ``--release`` run of the configuration on the same layout
+(``signoff run signoff/peel_cfo_spares.toml -D grade=... --release -j 6``,
+runs release-spares-1v1-1 and release-spares-1v0-1, 20:34 to 21:08) passed
+with the record check comparing the new rows and nothing open:
+
+.. code-block:: text
+
+   SIGNOFF PASS peel_cfo_spares-1v1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS peel_cfo_spares-1v0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Not run: a whole ``make signoff`` from a clean checkout, which rebuilds 1.2
+and 1.3 before the spares (see the review table, P5).

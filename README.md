@@ -42,8 +42,9 @@ check after a fix of its own for open output pins, `runs/spares_2.rst`).
 Its flow is commit 87864c3, and its records are in the commits up to the one that last changed this paragraph. The database
 of 1.3 that it started from was make's rebuild from a kept build of 1.2,
 with the recorded digest, and was signed off again with 1.3's own
-configuration (`runs/spares_1.rst`). No whole `make signoff` from a clean
-checkout has run for 1.4, and its release runs (`--release`) have not run.
+configuration (`runs/spares_1.rst`). Each grade's release run of 1.4's
+configuration on that layout (`--release`) passed 30 checks with nothing
+open. No whole `make signoff` from a clean checkout has run for 1.4.
 
     git checkout 87864c3 && make signoff GRADE=1v1 SIGNOFF_FLAGS=--record
     git checkout 87864c3 && make signoff GRADE=1v0 SIGNOFF_FLAGS=--record
@@ -151,7 +152,7 @@ give one figure for both grades of a release.
 |---|---|---|---|---|---|---|---|---| --- | --- |
 | `core_clk` period | 904.2 ps (1v0), 813.8 ps (1v1) | 904.2 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps |
 | Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 27 checks | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
-| Release run | SIGNOFF PASS, nothing open | | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | not run | not run |
+| Release run | SIGNOFF PASS, nothing open | | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks |
 | Setup, every mode and corner | WNS >= 0 | +63.8 ps | +113.1 ps | +22.7 ps | +118.3 ps | +27.9 ps | +118.2 ps | +27.8 ps | +118.1 ps | +27.7 ps |
 | Hold, every mode and corner | WNS >= 0 | +5.3 ps | +5.9 ps | +5.9 ps | +8.0 ps | +8.0 ps | +7.9 ps | +7.9 ps | +8.3 ps | +8.3 ps |
 | Standard-cell power (workload, TT) | 1.2 to 1.4: <= 90% of 1.1 (28.82 mW at 1v0, 31.76 mW at 1v1) | | 32.02 mW | 35.29 mW | 27.56 mW | 30.35 mW | 27.56 mW | 30.35 mW | 27.74 mW | 30.55 mW |
@@ -264,8 +265,7 @@ priority; it was not timed alone at that commit.
 Open:
 - The DRC deck of the sign-off command examines 52 of the die's 260
   windows; the others were not checked.
-- Release 1.4 has had no whole `make signoff` from a clean checkout and no
-  release run (`--release`). Its layout was built by make in a build
+- Release 1.4 has had no whole `make signoff` from a clean checkout. Its layout was built by make in a build
   folder kept from the clean builds of 8b309f9, which held 1.2's final
   database and 1.3's edit; make finished 1.3 there, and both final
   databases matched their recorded digests. On this machine a clean build of 1.2 alone took
