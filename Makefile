@@ -2,6 +2,7 @@ include flow/config.mk
 include eco/eco.mk
 include eco/checks.mk
 include spare/spare.mk
+include fix/fix.mk
 
 OPENROAD = openroad -no_init -exit
 STAGE_TCL = flow/settings.tcl flow/libraries.tcl flow/config.mk
