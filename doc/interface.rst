@@ -164,8 +164,15 @@ Ports
      - south
      - scan chain outputs
 
-Every port but the clocks and resets is registered next to its pin. The
-``s_axis_`` registers sit in the capture channel, about 19 um in.
+Every data port is registered next to its pin, and the ``s_axis_`` registers
+sit in the capture channel, about 19 um in. The handshake outputs
+``s_axis_tready``, ``peak_ready``, ``cand_valid``, ``retune_valid`` and
+``ring_out_valid`` are each a register ANDed with the synchronized reset of
+its domain. The valid and ready inputs (``cand_ready`` and ``retune_ready``
+among them) reach their registers through a few gates of the handshake
+logic. ``scan_in`` and ``scan_out`` are the ends of the scan chains,
+``scan_en`` drives the scan flops and clock gates directly, and
+``test_mode`` is read by no logic.
 
 Every valid/ready port follows the AXI4-Stream rules. A transfer happens on a
 ``core_clk`` edge where valid and ready are both high. A source holds its data
@@ -211,7 +218,9 @@ the end of a run enter the table in order. Later peaks are accepted and
 discarded, and set ``STATUS.overflow``, which stays set until the table is
 emptied again (a CLEAR, a core reset or the end of the run). So a scanner that offers more than 128
 peaks never blocks, and no surplus peak enters the next run's table. During a
-run ``peak_ready`` is low.
+run ``peak_ready`` is low. It rises at the edge after the one that accepts
+the run's last output, which is the last result, or the retune word of a run
+with no peaks.
 
 Results
 -------
@@ -353,17 +362,18 @@ dropped.
      - RETUNE
      - R
      - 0
-     - the last retune word
+     - the last solve's retune word
    * - 0x28
      - OFFSET
      - R
      - 0
-     - the last fitted offset B, signed NCO steps
+     - the last solve's offset B, signed NCO steps
    * - 0x2C
      - PASS_CYCLES
      - R
      - 0
-     - cycles of the last run's first pass, first bank read to last table write
+     - cycles of the last run's first pass, first bank read to last table
+       write, and 0 after a run with no peaks
 
 Unused bits of a register read 0 and ignore writes.
 
@@ -402,7 +412,8 @@ Unused bits of a register read 0 and ignore writes.
      - entries in the table, 0 to 128
    * - 17:16
      - passes
-     - passes of the last run, 0 to 2
+     - passes started in the current run, or in the last run while none
+       runs (0 to 2)
    * - 18
      - pending
      - a command waits for, or is in, its transfer to the core
@@ -411,11 +422,12 @@ Unused bits of a register read 0 and ignore writes.
      - the last solve clamped the slope A to 30 bits (new in release 1.3)
 
 The no_fit, offset_only and saturated bits are those of the last solve. In a
-two-pass run they show the first solve's flags from the first solve until the
-second one. A core reset clears them, and a ring reset does not change the
-core's flags. A clamped A leaves in the retune word as -2^29 or 2^29 - 1 like
-any other slope, and only ``saturated`` tells it apart. B cannot clamp unless A
-does (see the specification, section Regression), so it has no flag.
+two-pass run these bits, RETUNE and OFFSET show the first solve's values from
+the first solve until the second one. A core reset clears them, and a ring
+reset does not change the core's flags. A clamped A leaves in the retune word
+as -2^29 or 2^29 - 1 like any other slope, and only ``saturated`` tells it
+apart. B cannot clamp unless A does (see the specification, section
+Regression), so it has no flag.
 
 Commands
 --------
@@ -425,7 +437,11 @@ core with the configuration registers as they stand when the transfer starts,
 over a four-phase request and acknowledge handshake. A command written while
 another waits replaces it, so of two writes in quick succession only the
 last is carried out. ``STATUS.pending`` reads 1 until the core has the
-command.
+command. A command that is not replaced reaches the core at most 8
+``ring_clk`` cycles after its word arrives, while the core is out of reset,
+and ``pending`` reads 0 at most 3 ``ring_clk`` cycles after that. These
+bounds count two cycles for each synchronizer, and a synchronizer that
+resolves a metastable sample late adds one cycle of its clock.
 
 .. list-table:: Command outcomes in the core
    :header-rows: 1
@@ -456,9 +472,12 @@ so a later START runs again on the same capture.
 
 Status reaches the ring by the same handshake in the other direction. The core
 sends a new snapshot of STATUS, RETUNE, OFFSET and PASS_CYCLES as soon as the
-previous one is taken, so a read shows the core's state of a few ``ring_clk``
-cycles before. The four registers of one read come from snapshots that may
-differ.
+previous one is taken. Every field of STATUS but ``pending`` and
+``core_reset``, which the ring node keeps itself, comes from the snapshot. A
+read therefore shows the core's state of at most 10 ``ring_clk`` cycles
+before, and STATUS shows a command's outcome from 10 ``ring_clk`` cycles
+after ``pending`` reads 0. The four registers of one read come from
+snapshots that may differ.
 
 Resets
 ------

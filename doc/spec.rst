@@ -18,10 +18,11 @@ by ``ring_clk`` at 100 MHz for its register ring. ``core_clk`` runs at one of
 two speed grades of the same layout: 1,105.92 MHz (grade 1v0, nine times the
 sample rate, period 904.2 ps) or 1,228.80 MHz (grade 1v1, ten times the
 sample rate, period 813.8 ps). The schedule counts in ``core_clk`` cycles and
-is the same at both, so a scan of 128 candidates at 576 cycles each takes
-66.7 us at 1v0 and 60.0 us at 1v1. Everything seen at the ports and registers
-is in the interface description (``doc/interface.rst``). This document fixes
-the arithmetic, the schedule, the floorplan and the clocking.
+is the same at both, so a pass of 128 candidates, from its first bank read to
+its last table write, takes at most 66.7 us at 1v0 and 60.0 us at 1v1 (576
+cycles a candidate). Everything seen at the ports and registers is in the
+interface description. This document fixes the
+arithmetic, the schedule, the floorplan and the clocking.
 
 The CORDIC iterations follow *VHDL - CORDIC Verfahren* (Reichenbach and
 Schmidt, slides "Iterationsformeln" and "Vektormodus" for the rotation and
@@ -320,13 +321,22 @@ fine-bin engine rotates candidate s - 1 from the other zoom buffer. The
 engine's 512 rotations fit in the slot, and the tail of a candidate
 (magnitudes, peak pick, interpolation, snap, regression sums and the table
 write) overlaps the next candidate's rotations. A pass of N candidates takes
-N + 1 slots plus the tail. The schedule never stalls inside a pass.
+N slots plus 829 cycles, 812 when its last candidate has no peak. The
+schedule never stalls inside a pass.
 
 Throughput is measured as ``candidate_cycles``: the pass's cycles, from its
 first bank read to the table write of its last candidate, divided by its
 candidate count, so the fill is included. The core counts those cycles for the
 first pass of every run and returns them in the status (register
 ``PASS_CYCLES``).
+
+The solve waits for the last candidate's regression sums and then runs a
+fixed program. From the end of the pass, as ``PASS_CYCLES`` counts it, to
+the edge that raises ``retune_valid`` or starts the fetch of the second
+pass, it takes 3,621 cycles with a fit, 1,787 with the offset alone and 284
+with no fit, so 3,621 at most. The first bank read of a run comes 8 cycles
+after START reaches the core, and that of a second pass 72 cycles after its
+fetch starts.
 
 Run sequence
 ------------
@@ -367,17 +377,23 @@ synchronizer, so that the far side abandons its half of a handshake.
    * - Reset
      - Effect
    * - ``core_rst_n`` alone
-     - A capture, a run and the output stream stop. The table is emptied and
-       the status flags clear. ``s_axis_tready``, ``peak_ready``,
+     - A capture, a run and the output stream stop. The table is emptied,
+       the status flags clear, and RETUNE, OFFSET, PASS_CYCLES and
+       ``STATUS.passes`` return to 0. ``s_axis_tready``, ``peak_ready``,
        ``cand_valid`` and ``retune_valid`` are low while it is asserted and
        for the synchronizer's cycles after. The ring keeps its registers. A
        command in transfer is abandoned and lost, and ``STATUS.core_reset``
-       reads 1 until the core is back.
+       reads 1 until the core is back. A command written during the reset
+       waits (``STATUS.pending`` reads 1) and goes to the core when the
+       reset ends.
    * - ``ring_rst_n`` alone
      - The ring registers take their reset values and ``ring_out_valid`` is
        low. Words that arrive meanwhile are dropped. A capture or run in the
        core goes on with the configuration it took at its command. Status
-       transfers pause and resume after the reset.
+       transfers pause and resume after the reset. RETUNE, OFFSET,
+       PASS_CYCLES and every field of STATUS but ``pending`` and
+       ``core_reset`` read 0 until the next snapshot, at most 10
+       ``ring_clk`` cycles after the reset ends.
    * - Both
      - Both of the above.
 
@@ -390,11 +406,22 @@ done.
 Clock gates
 -----------
 
-Clock gates are ICG cells behind a wrapper (``peel_clock_gate``), one for each
-mixer lane, the rotator, each CORDIC of the back end, the regression and the
-table. Each is enabled while its unit has work or while its domain's reset is
-asserted, so that every gated flop sees the synchronous reset. Their test
-enable is ``scan_en``.
+Clock gates are ICG cells behind a wrapper (``peel_clock_gate``), and their
+test enable is ``scan_en``. They are of two kinds:
+
+- Nine unit gates, one for each mixer lane, the rotator, each CORDIC of the
+  back end, the regression and the table. Each is enabled while its unit has
+  work or while its domain's reset is asserted, so that every gated flop
+  sees the synchronous reset.
+- Seventeen data gates, on registers that load on a few edges: the
+  sequencer's data words, the capture writer's beat and bank words, the
+  status handshake's held word, the peak interpolation's data, the raster
+  snap, the solver, the candidate word and dumped sums of each lane, the
+  high sample of each capture channel, the zoom buffers' write registers,
+  the fine-bin engine's candidate and read address registers, and the back
+  end's tail word and side. Each enable is the OR of the load conditions of
+  the registers behind the gate. Only the gates of the raster snap and the
+  solver, whose registers include cleared ones, also take the reset.
 
 Test
 ----
@@ -488,9 +515,13 @@ on port paths sit within 30 ps of the mean arrival.
 ``ring_clk`` has its own small tree over the ring node and its half of the
 handshakes.
 
-Flops are LVT. Clock buffers may be SLVT where the insertion budget needs
-them, and other logic takes SLVT only where a path needs it, at most 35% of
-all cells.
+Synthesis maps every flop to LVT. The flow's ECO stage then moves a flop to
+RVT, which draws less clock power, where its paths from QN keep 70 ps and
+its path into D 25 ps of setup at SS on the extracted wires. In the layout of
+release 1.4 every flop but one is RVT, the 16 synchronizer stages (both
+flops of each ``peel_sync_bit`` and ``peel_reset_sync``) among them. Clock
+buffers may be SLVT where the insertion budget needs them, and other logic
+takes SLVT only where a path needs it, at most 35% of all cells.
 
 Spare cells
 -----------

@@ -10,11 +10,14 @@ the NCO words for an optional second pass. The block is one flat ASAP7 macro
 with a 100 MHz register ring (`ring_clk`) and eight SRAM macros. Its core
 clock (`core_clk`) comes in two speed grades of one layout: 1,105.92 MHz
 (grade 1v0) and 1,228.80 MHz (grade 1v1), nine and ten times the sample rate.
-A scan of 128 candidates takes 66.7 us at 1v0 and 60.0 us at 1v1. Release
-1.3 accepts START only with a stored capture and flags a clamped slope in
-STATUS, as an ECO on the layout of release 1.2, and release 1.4 adds spare
-cells to the layout of 1.3, so that a later fix can be made in the metal
-layers alone.
+A pass of 128 candidates, from its first bank read to its last table write,
+takes at most 66.7 us at 1v0 and 60.0 us at 1v1 by the specification. In the
+sign-off bench's workload it takes 70,461 cycles (550.48 a candidate), 63.7 us
+at 1v0 and 57.3 us at 1v1 (sign-off runs spares-1v0-1 and spares-1v1-1).
+Release 1.3 accepts START only with a stored capture and flags a clamped
+slope in STATUS, as an ECO on the layout of release 1.2, and release 1.4 adds
+spare cells to the layout of 1.3, so that a later fix can be made in the
+metal layers alone.
 
 ![Placement of release 1.4, with the 49 clusters of spare cells highlighted](runs/spares.png)
 
