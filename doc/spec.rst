@@ -273,7 +273,7 @@ slope a = an / det and offset b = bn / det satisfy S0 * b + S1 * a = T0, so b
 is the weighted mean residual T0 / S0 less a times the weighted mean
 frequency S1 / S0. The residuals lie in [-2^29, 2^29) and the frequencies in
 [-2^21, 2^21). When A is not clamped, a lies in [-1/2, 1/2) residual steps per
-unit of x, so |B| is at most 2^29 + 2^20, under 2^30 and far inside 32 bits.
+unit of x, so the magnitude of B is at most 2^29 + 2^20, under 2^30 and far inside 32 bits.
 The offset-only B, floor(T0 / S0), is a mean residual and stays within 2^29.
 The flag is therefore A's clamp alone.
 
