@@ -3,6 +3,7 @@ include eco/eco.mk
 include eco/checks.mk
 include spare/spare.mk
 include fix/fix.mk
+include fix/checks.mk
 
 OPENROAD = openroad -no_init -exit
 STAGE_TCL = flow/settings.tcl flow/libraries.tcl flow/config.mk

@@ -7,7 +7,8 @@ as first written, with its severity, the fix now in the specification, and the
 test or run that covers it. A second reading of the plan added S1 to S3.
 Row E1 is the functional change of release 1.3, made as an ECO on the layout
 of release 1.2. Rows P1 to P5 are the hazards of the spare cells of release
-1.4, added as an ECO on the layout of 1.3.
+1.4, added as an ECO on the layout of 1.3. Rows F1 to F3 are faults of
+release 1.4 that release 1.5 fixes as an ECO on the layout of 1.4.
 
 Each cover names the run in which it passed, or says that it has not run.
 Sign-off run 5 is the whole sign-off of the frozen RTL and its layout, and
@@ -226,3 +227,38 @@ has its own runs, trial-l4 and trial-l2.
      - ``scripts/check_digests.sh`` in the build of 1.4, seen to fail on a
        wrong database; no clean ``make signoff`` of 1.4 has run
        (``runs/spares_1.rst``)
+   * - F1
+     - A START that the command sink takes in the last cycle of a run, as
+       the last output is accepted, runs on the previous configuration: the
+       configuration loaded on ``command_take & ~running`` while the START
+       was accepted one edge later, once ``running`` had fallen.
+     - serious
+     - The configuration loads on ``accept_start``, from the held command
+       word, which stays until the acknowledge returns, and the data clock
+       gate passes that edge.
+     - bench test ``late_start`` (run ``start_rules,zero_capture,late_start``),
+       which moves the release of the old run's last output by one core edge
+       a try across the take, and the bound check ``make fix_commands`` on
+       every run of both grades; both fail on the RTL of 1.4
+       (``runs/fix_1.rst``)
+   * - F2
+     - STATUS shows neither ``capturing`` nor ``captured`` for one cycle after
+       a CAPTURE is accepted and for one cycle at the end of a capture, since
+       the two flags live in two modules one edge apart; a CAPTURE in the
+       last cycle is accepted while STATUS shows none in progress.
+     - moderate
+     - STATUS bit 0 and the CAPTURE and START decode read one term,
+       ``capture_start | capturing | capturing_last``.
+     - bench test ``capture_flags`` (run ``stream,capture_flags``), a STATUS
+       read in every free ring cycle across some 200 captures whose end
+       moves by one core cycle each; it fails on the RTL of 1.4. The gap at
+       the start of a capture cannot be reached by a snapshot in simulation
+       (``runs/fix_1.rst``).
+   * - F3
+     - The ECO stage moves the 16 synchronizer stages to RVT with the other
+       flops, on setup slack alone, which says nothing of the time a first
+       stage has to resolve a metastable sample.
+     - moderate
+     - The ECO of 1.5 swaps the 16 stages back to LVT of the same footprint
+       and marks them ``dont_touch``.
+     - not yet run on the layout (``runs/fix_1.rst``)

@@ -385,7 +385,8 @@ Unused bits of a register read 0 and ignore writes.
      - Meaning
    * - 0
      - capturing
-     - a capture is in progress
+     - a capture is in progress, from the cycle after its CAPTURE is
+       accepted until the cycle before ``captured`` sets
    * - 1
      - running
      - a run is in progress, its output stream included
@@ -461,7 +462,14 @@ resolves a metastable sample late adds one cycle of its clock.
      - the table is emptied and ``overflow`` clears
 
 A rejected command changes nothing and sets ``rejected``, which the next
-accepted command clears.
+accepted command clears. The core loads the configuration in the cycle in
+which it accepts a START, so a START that arrives as the previous run
+delivers its last output still runs on its own configuration. In every
+cycle after a CAPTURE is accepted, STATUS shows ``capturing`` or
+``captured``, and the command decode reads the same state. These two rules
+are those of release 1.5. Release 1.4 loaded the configuration as the
+command arrived, which ran such a START on the previous configuration, and
+showed neither flag for one cycle at each end of a capture.
 
 New in release 1.3, a START without a full capture is rejected. This is the
 case after power-up, after a core reset and after a capture that a core reset

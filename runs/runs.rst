@@ -532,6 +532,15 @@ stage. DRC is the detailed router's count at the end of routing.
      - 0
      - 8,687 cells, 23,830 core
      - ``spares_3.rst``
+   * - fix-bench-1
+     - bench of 1.5 on its RTL at both grades (16 of 16), its new tests ``late_start`` and ``capture_flags`` on the RTL of 1.4 (both fail), the bound command check, mutants and coverage of the 1.5 configuration at 1v1, the four-state, latency, reset-edge, clock-gate, clamp, model and port checks of the RTL of 1.5
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``fix_1.rst``
 
 place-3, cts-2 and route-3 ran the flow of commit 704145e. The earlier runs
 used the working flow of the same afternoon. place-4 to eco-3 ran the flow

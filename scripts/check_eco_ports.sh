@@ -32,5 +32,5 @@ fi
 export PORTS_REFERENCE_RTL=rtl
 export PORTS_MONITORS=$monitor
 export PORTS_PLUSARGS=+max_errors=1000000
-export PORTS_JUDGE="python3 scripts/explain_eco_ports.py"
+export PORTS_JUDGE="python3 scripts/explain_eco_ports.py ${PORTS_JUDGE_OPTIONS:-}"
 exec bash scripts/check_ports.sh -r "$new_rtl" -o "$out_dir" "${options[@]}"

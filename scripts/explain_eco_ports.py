@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: explain_eco_ports.py RUN_FOLDER"""
+"""Usage: explain_eco_ports.py RUN_FOLDER [--capture-busy]"""
 
 import re
 import sys
@@ -13,9 +13,14 @@ import sys
 #   not, so the first difference is peak_ready, which the reference lowers
 #   at the edge that accepts the START. The bench reacts to what it sees
 #   from then on, and every later difference of the run follows from it.
+# With --capture-busy, for the RTL of release 1.5, also:
+# - STATUS bit 0 (capturing) set in a served read in which the reference
+#   shows neither capturing nor captured, every other bit of the word equal.
 PEAK_READY_EDGES = 2
 STATUS_ADDRESS = 0x20
 SATURATED_BIT = 19
+CAPTURING_BIT = 0
+CAPTURED_BIT = 2
 START_CODE = "010"
 
 
@@ -68,19 +73,33 @@ def read_starts(path):
     return starts, ended
 
 
-def saturated_read(reference, new):
-    """True when two ring words differ only in STATUS bit 19 of a served read."""
+def status_read(reference, new, bit):
+    """Both ring words as numbers when they differ only in one STATUS bit of a
+    served read, set in the new word, else None."""
     try:
         a = int(reference, 16)
         b = int(new, 16)
     except ValueError:
-        return False
+        return None
     node = (b >> 44) & 0xF
     served = (b >> 41) & 1
     write = (b >> 40) & 1
     address = (b >> 32) & 0xFF
-    return (a ^ b) == (1 << SATURATED_BIT) and (b >> SATURATED_BIT) & 1 == 1 and node == 1 and served == 1 \
-        and write == 0 and address == STATUS_ADDRESS
+    if (a ^ b) == (1 << bit) and (b >> bit) & 1 == 1 and node == 1 and served == 1 and write == 0 \
+            and address == STATUS_ADDRESS:
+        return a, b
+    return None
+
+
+def saturated_read(reference, new):
+    return status_read(reference, new, SATURATED_BIT) is not None
+
+
+def capture_busy_read(reference, new):
+    """True when the new read shows capturing where the reference shows
+    neither capturing nor captured."""
+    words = status_read(reference, new, CAPTURING_BIT)
+    return words is not None and (words[0] >> CAPTURED_BIT) & 1 == 0
 
 
 def bench_verdict(path):
@@ -96,10 +115,14 @@ def bench_verdict(path):
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: explain_eco_ports.py RUN_FOLDER")
+    arguments = sys.argv[1:]
+    capture_busy = "--capture-busy" in arguments
+    if capture_busy:
+        arguments.remove("--capture-busy")
+    if len(arguments) != 1:
+        print("usage: explain_eco_ports.py RUN_FOLDER [--capture-busy]")
         return 2
-    folder = sys.argv[1]
+    folder = arguments[0]
     reference = Trace(f"{folder}/reference.trace")
     new = Trace(f"{folder}/new.trace")
     faults = []
@@ -120,9 +143,11 @@ def main():
 
     # COMPARE
     compared = {"core": 0, "ring": 0}
-    counts = {"saturated": {"core": 0, "ring": 0}, "start": {"core": 0, "ring": 0}}
+    counts = {"saturated": {"core": 0, "ring": 0}, "start": {"core": 0, "ring": 0}, "busy": {"core": 0, "ring": 0}}
     first_saturated = None
     saturated_reads = 0
+    first_busy = None
+    busy_reads = 0
     refusal = None            # edge, time of the refused START
     refusal_first = None      # first difference after it
     refusal_ports = set()
@@ -179,6 +204,17 @@ def main():
                 first_saturated = f"{clock}_clk edge {edge} ({time:.3f} ns)"
             listing.write(f"{clock} {edge} {time:.3f} ring_out_data {a[ring_index]} {b[ring_index]}: "
                           f"STATUS bit {SATURATED_BIT} (saturated) in a served read\n")
+            continue
+        if capture_busy and differing == ["ring_out_data"] and refusal_first is None \
+                and capture_busy_read(a[ring_index], b[ring_index]):
+            counts["busy"][clock] += 1
+            if clock == "ring" and b[names.index("ring_out_valid")] == "1":
+                busy_reads += 1
+            if first_busy is None:
+                first_busy = f"{clock}_clk edge {edge} ({time:.3f} ns)"
+            listing.write(f"{clock} {edge} {time:.3f} ring_out_data {a[ring_index]} {b[ring_index]}: "
+                          f"STATUS bit {CAPTURING_BIT} (capturing) in a served read that shows neither flag in the "
+                          f"reference\n")
             continue
         if refusal is not None:
             if refusal_first is None:
@@ -242,7 +278,7 @@ def main():
 
     # The new run's verdict must follow from the differences.
     last, first_fail = bench_verdict(f"{folder}/new.log")
-    differing_edges = sum(counts["saturated"].values()) + sum(counts["start"].values()) + unexplained
+    differing_edges = sum(sum(kind.values()) for kind in counts.values()) + unexplained
     if last != "BENCH PASS":
         if differing_edges == 0:
             faults.append(f"the bench fails on the new RTL although every port is equal: {first_fail or last}")
@@ -254,6 +290,10 @@ def main():
         print(f"EXPLAINED STATUS bit {SATURATED_BIT} (saturated) in {saturated_reads} served reads of STATUS: "
               f"{counts['saturated']['core']} core_clk and {counts['saturated']['ring']} ring_clk edges, "
               f"first at {first_saturated}")
+    if first_busy is not None:
+        print(f"EXPLAINED STATUS bit {CAPTURING_BIT} (capturing) in {busy_reads} served reads of STATUS that show "
+              f"neither flag in the reference: {counts['busy']['core']} core_clk and {counts['busy']['ring']} "
+              f"ring_clk edges, first at {first_busy}")
     if refusal_first is not None:
         print(f"EXPLAINED START refused for want of a capture at core_clk edge {refusal[0]} ({refusal[1]:.3f} ns), "
               f"peak_ready differs from edge {refusal_first[0]} on: {counts['start']['core']} core_clk and "
