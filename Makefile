@@ -256,8 +256,9 @@ power_estimate:
 # The RTL checks run on the patched sources of 1.3, which hold all of the
 # frozen RTL of 1.2 but the modules that the ECO changed, and make signoff
 # runs them on both.
-TEST_STEPS = bench bench_1v1 eco_bench eco_bench_1v1 eco_mutants_coverage model eco_model \
-             eco_xprop eco_latency eco_gates eco_reset_edges eco_clamp_edge place early early_1v1 check_floorplan scan
+TEST_STEPS = bench bench_1v1 eco_bench eco_bench_1v1 fix_bench fix_bench_1v1 fix_mutants_coverage model eco_model \
+             fix_model fix_xprop fix_latency fix_gates fix_reset_edges fix_clamp_edge fix_commands \
+             place early early_1v1 check_floorplan scan
 
 test:
 	@passed=0; failed=0; failures=""; \
@@ -286,6 +287,17 @@ test_eco_latency: eco_latency
 test_eco_gates: eco_gates
 test_eco_reset_edges: eco_reset_edges
 test_eco_clamp_edge: eco_clamp_edge
+test_fix_bench: fix_bench
+test_fix_bench_1v1:
+	$(MAKE) --no-print-directory fix_bench GRADE=1v1
+test_fix_mutants_coverage: fix_mutants_coverage
+test_fix_model: fix_model
+test_fix_xprop: fix_xprop
+test_fix_latency: fix_latency
+test_fix_gates: fix_gates
+test_fix_reset_edges: fix_reset_edges
+test_fix_clamp_edge: fix_clamp_edge
+test_fix_commands: fix_commands
 test_xprop: xprop
 test_latency: latency
 test_gates: gates
