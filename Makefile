@@ -63,6 +63,9 @@ KIT_FILES = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MACRO_LIBS) $(LIBS_SS) $(LI
             $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 TIMING_FILES = flow/timing.tcl $(SDC_FUNC) constraints/common.tcl /opt/signoff/sdc.tcl
 
+# Release 1.5's stamps list the stage inputs above, so its rules come after them.
+include fix/layout.mk
+
 $(BUILD)/1_synth.v.inputs: $(RTL_FILES) flow/1_synth.tcl flow/config.mk $(SYNTH_LIBS) $(MACRO_LIBS) $(ABC_SCRIPT)
 $(BUILD)/2_floorplan.odb.inputs: $(BUILD)/1_synth.v.sha256 flow/2_floorplan.tcl flow/scan_replace.tcl $(STAGE_TCL) $(KIT_FILES)
 $(BUILD)/3_pdn.odb.inputs: $(BUILD)/2_floorplan.odb.sha256 flow/3_pdn.tcl flow/sram_straps.tcl $(STAGE_TCL) $(KIT_FILES)
@@ -345,4 +348,5 @@ signoff: $(BUILD)/7_finish.odb
 	  $(MAKE) --no-print-directory vt_mix DATABASE=$(BUILD)/7_finish.odb || status=1; \
 	  $(MAKE) --no-print-directory eco_signoff || status=1; \
 	  $(MAKE) --no-print-directory spare_signoff || status=1; \
+	  $(MAKE) --no-print-directory fix_signoff || status=1; \
 	  exit $$status
