@@ -137,7 +137,14 @@ of ``stream``:
    check_ports: PASS 24 runs, every difference from rtl explained
 
 Without the option the same comparison failed on that read (``check_ports:
-FAIL 1 of 24 runs``).
+FAIL 1 of 24 runs``). With the option it fails on a copy of the RTL of 1.5
+whose bit 0 also reads ``captured``, which sets bit 0 in reads where 1.2
+shows ``captured``:
+
+.. code-block:: text
+
+   1v1 test=stream,seed=12: FAIL
+   check_ports: FAIL 23 of 24 runs differ or could not be compared
 
 The three surviving mutants are those of 1.2 and 1.3 (18, 20 and 104), in
 files that 1.5 does not change.
