@@ -62,7 +62,7 @@ endif
 # layout.
 FIX_NAME = $(DESIGN)_fix-$(GRADE)
 FIX_VIEWS = build/views/fix_$(GRADE)
-FIX_CHECKS = fix_power_limit fix_check_floorplan fix_scan fix_check_clock fix_check_views fix_lef fix_vt_mix
+FIX_CHECKS = fix_power_limit fix_check_floorplan fix_scan fix_check_clock fix_check_views fix_lef fix_vt_mix fix_sync_flavour
 
 .PHONY: fix_signoff fix_views $(FIX_CHECKS)
 
@@ -102,3 +102,7 @@ fix_lef: fix_views spare_views
 
 fix_vt_mix: $(FIX_DB)
 	DATABASE=$(FIX_DB) $(OPENROAD) scripts/check_vt_mix.tcl
+
+# Both stages of every synchronizer on LVT and out of repair
+fix_sync_flavour: $(FIX_DB)
+	DATABASE=$(FIX_DB) $(OPENROAD) scripts/check_sync_flavour.tcl
