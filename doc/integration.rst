@@ -26,7 +26,7 @@ Release 1.4
 Release 1.4 is the function and the layout of release 1.3 with 1,568 spare
 cells added as an ECO on 1.3's final database: 1,372 spare gates, buffers
 and scan flops in 49 clusters over the core, and 196 TIELO cells that tie
-their inputs (``doc/spec.rst`` gives the mix and the rules). No cell of 1.3
+their inputs (the specification, section Spare cells, gives the mix and the rules). No cell of 1.3
 moved, was removed or was resized, no connection of 1.3 changed, and the
 LEF is the LEF of 1.3 shape for shape. A chip that holds 1.3 takes 1.4 with
 a new netlist, GDS, SPEF and timing views, which ``make spare_views

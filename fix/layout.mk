@@ -106,3 +106,22 @@ fix_vt_mix: $(FIX_DB)
 # Both stages of every synchronizer on LVT and out of repair
 fix_sync_flavour: $(FIX_DB)
 	DATABASE=$(FIX_DB) $(OPENROAD) scripts/check_sync_flavour.tcl
+
+# Routed picture with the fix's spares, the synchronizer flops and the
+# edited nets highlighted: make fix_picture [IMAGE=...]
+.PHONY: fix_picture
+fix_picture: $(FIX_DB)
+	DATABASE=$(FIX_DB) FIX_CELLS=$(FIX_FLOW)/fix_cells.txt FIX_NETS=$(FIX_FLOW)/fix_nets.txt \
+	  IMAGE=$(or $(IMAGE),runs/fix.png) QT_QPA_PLATFORM=offscreen $(OPENROAD) fix/picture.tcl
+
+# Worst paths through the fix's spares and the synchronizer flops, in each
+# mode and corner: make fix_paths GRADE=...
+.PHONY: fix_paths
+fix_paths: $(FIX_DB)
+	mkdir -p $(FIX_BUILD)/paths
+	for mode in func shift; do for corner in SS FF; do \
+	  $(GRADE_ENV) MODE=$$mode CORNER=$$corner DATABASE=$(FIX_DB) SPEF=$(FIX_FLOW)/7_finish.spef \
+	    FIX_CELLS=$(FIX_FLOW)/fix_cells.txt $(OPENROAD) fix/paths.tcl > $(FIX_BUILD)/paths/$(GRADE)_$${mode}_$$corner.txt 2>&1 \
+	    || exit 1; \
+	  grep -E "^(fix path|worst)" $(FIX_BUILD)/paths/$(GRADE)_$${mode}_$$corner.txt; \
+	done; done
