@@ -261,4 +261,7 @@ has its own runs, trial-l4 and trial-l2.
      - moderate
      - The ECO of 1.5 swaps the 16 stages back to LVT of the same footprint
        and marks them ``dont_touch``.
-     - not yet run on the layout (``runs/fix_1.rst``)
+     - ``make fix_sync_flavour`` on the layout of 1.5 (16 LVT and
+       ``dont_touch``), seen to fail on 1.2's layout; ``[frozen]``
+       base_layers in fix-1v1-1 and fix-1v0-1 allows changes on those 16
+       flops alone (``runs/fix_2.rst``)

@@ -10,8 +10,9 @@ layout into ``build/views/1v1/`` (another folder with ``VIEWS=...``), and
 SDC files and the sign-off figures differ between the grades. The views and
 the figures below come from the layout of release 1.2 (sign-off runs 1v1-8
 and 1v0-8, views written by each run's ``make signoff``) unless another run
-is named. Release 1.3, below, keeps that layout with 18 cells added, and
-release 1.4 keeps 1.3's with 1,568 spare cells added.
+is named. Release 1.3, below, keeps that layout with 18 cells added,
+release 1.4 keeps 1.3's with 1,568 spare cells added, and release 1.5 keeps
+1.4's with three spares connected and 16 flops swapped in place.
 
 The outline, the signal pins and the supply pins are those of release 1.0.
 The LEF of release 1.2 equals the LEF of release 1.1 (sign-off run 1v1-7)
@@ -19,6 +20,39 @@ in its size, its 418 pins, VDD and VSS included, and every obstruction,
 shape for shape (``scripts/compare_lef.py``), and the LEF of release 1.1
 has the pins of release 1.0's. A chip built for release 1.1 takes release
 1.2 with new timing and power views and nothing else.
+
+Release 1.5
+-----------
+
+Release 1.5 changes two rules that software sees, as an ECO on the final
+layout of release 1.4:
+
+- The core loads the configuration in the cycle in which it accepts a
+  START. A START written while a run delivers its last output now runs on
+  the configuration written with it. In 1.4 such a START could run on the
+  previous configuration.
+- STATUS shows ``capturing`` or ``captured`` in every cycle after a CAPTURE
+  is accepted, and a CAPTURE or START is decided on the same state. In 1.4 a
+  read could show neither flag for one cycle at each end of a capture.
+
+No register, field or command changes. The 16 synchronizer stages are LVT again and
+``dont_touch``, so that a metastable sample settles sooner.
+
+The fix takes three spares of 1.4 (``spare_35_nand3_1``,
+``spare_35_inv_2`` and ``spare_47_or2_1``), connects them in the metal
+layers and swaps the synchronizer flops to ``SDFHx1_ASAP7_75t_L`` in place.
+No cell was added, removed or moved, 65 nets have new wires, and no hold
+buffer was needed. The LEF is the LEF of 1.4 shape for shape. A chip that holds 1.4 takes 1.5 with a new
+netlist, GDS, SPEF and timing views, which ``make fix_views GRADE=1v1``
+writes into ``build/views/fix_1v1/`` and ``make fix_check_views`` holds to
+the layout. Ports, pins, registers, the scan chains and the scan chain file
+are those of 1.4. Setup is +27.1 ps at 1v1 and +117.5 ps at 1v0 (1.4:
++27.7 and +118.1), and hold +8.1 ps at both (1.4: +8.3). ``core_clk``
+insertion is 330.4, 256.8 and 217.6 ps at SS, TT and FF, and skew 59.1,
+42.5 and 36.7 ps. The standard cells draw 30.55 mW at 1v1 and 27.74 mW at
+1v0, and the static drop is 1.43% (VSS) and 1.41% (VDD) at 1v1 and 1.35%
+and 1.33% at 1v0. These figures come from sign-off runs fix-1v1-1 and
+fix-1v0-1 (``runs/fix_2.rst``).
 
 Release 1.4
 -----------

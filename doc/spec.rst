@@ -517,9 +517,13 @@ handshakes.
 
 Synthesis maps every flop to LVT. The flow's ECO stage then moves a flop to
 RVT, which draws less clock power, where its paths from QN keep 70 ps and
-its path into D 25 ps of setup at SS on the extracted wires. In the layout of
-release 1.4 every flop but one is RVT, the 16 synchronizer stages (both
-flops of each ``peel_sync_bit`` and ``peel_reset_sync``) among them. Clock
+its path into D 25 ps of setup at SS on the extracted wires. The 16
+synchronizer stages (both flops of each ``peel_sync_bit`` and
+``peel_reset_sync``) must stay LVT and out of any resize that slows them,
+because a faster flop settles from a metastable sample sooner, and the
+setup slack that the ECO stage reads says nothing of that. In the layout of
+release 1.5 they are LVT and ``dont_touch``, and every other flop of the
+design but one is RVT. Clock
 buffers may be SLVT where the insertion budget needs them, and other logic
 takes SLVT only where a path needs it, at most 35% of all cells.
 

@@ -541,6 +541,24 @@ stage. DRC is the detailed router's count at the end of routing.
      -
      -
      - ``fix_1.rst``
+   * - rebuild-chain-1
+     - make's rebuild of 1.2, 1.3 and 1.4 from an empty build folder (``make spare_layout``), each final database with its recorded digest, in 3 h 18 min; 1.4's is the layout of spares-1v1-1 byte for byte, whose figures these are
+     - +27.7 (1v1), +118.1 (1v0)
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 8,687 cells, 23,830 core
+     - ``fix_2.rst``
+   * - fix-edit-1, fix-1v1-1, fix-1v0-1, release-fix-1v1-1, release-fix-1v0-1
+     - the fix of 1.5 on the rebuilt 1.4: three spares taken, 16 synchronizer flops to LVT, 12 nets touched and 65 rerouted, no hold buffer; SIGNOFF PASS with 29 checks at both grades, every project check of 1.5 passing; release runs SIGNOFF PASS with 30 checks, nothing open
+     - +27.1 (1v1), +117.5 (1v0)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 8,687 cells, 23,830 core
+     - ``fix_2.rst``
 
 place-3, cts-2 and route-3 ran the flow of commit 704145e. The earlier runs
 used the working flow of the same afternoon. place-4 to eco-3 ran the flow
@@ -565,3 +583,7 @@ their flow stages at eight threads, two runs side by side.
 Release 1.4 signs them off by spares-1v1-1, spares-1v0-1,
 release-spares-1v1-1 and release-spares-1v0-1 (flow of 87864c3); spare-edit-1 and spare-edit-2 ran at eight threads, spare-one at
 four, and the 1.3 rebuild at eight.
+Release 1.5 signs them off by fix-1v1-1, fix-1v0-1, release-fix-1v1-1 and
+release-fix-1v0-1 (flow of ad50b9d); rebuild-chain-1 and fix-edit-1 ran at
+eight threads, and the two grades' sign-off runs side by side at seven
+threads each.

@@ -17,11 +17,64 @@ at 1v0 and 57.3 us at 1v1 (sign-off runs spares-1v0-1 and spares-1v1-1).
 Release 1.3 accepts START only with a stored capture and flags a clamped
 slope in STATUS, as an ECO on the layout of release 1.2, and release 1.4 adds
 spare cells to the layout of 1.3, so that a later fix can be made in the
-metal layers alone.
+metal layers alone. Release 1.5 runs a START that arrives as a run ends on
+its own configuration, shows a capture flag in STATUS in every cycle of a
+capture, and puts the synchronizer flops back on LVT, as an ECO on the
+layout of 1.4 that uses its spares.
 
 ![Placement of release 1.4, with the 49 clusters of spare cells highlighted](runs/spares.png)
 
 ## Releases
+
+| Release | Commit | Signed off by | Record |
+|---|---|---|---|
+| 1.0 | e9b05ec (flow of d149de6) | run 6 | `runs/signoff_3.rst` |
+| 1.1 | 5082366 | runs 1v1-7, 1v0-7 | `runs/signoff_4.rst` |
+| 1.2 | aee7c39 | runs 1v1-8, 1v0-8 | `runs/signoff_5.rst` |
+| 1.3 | adf0a32 | runs eco-1v1-1, eco-1v0-1 | `runs/signoff_6.rst` |
+| 1.4 | 87864c3 | runs spares-1v1-1, spares-1v0-1 | `runs/spares_2.rst` |
+| 1.5 | ad50b9d | runs fix-1v1-1, fix-1v0-1 | `runs/fix_2.rst` |
+
+Release 1.5 changes the sequencer through `fix/rtl.patch`, applied after
+1.3's patches: the configuration registers load in the cycle that accepts a
+START, from the held command word, so a START that arrives as the previous
+run delivers its last output runs on its own configuration, and STATUS bit 0
+and the CAPTURE and START decode read one capture-busy term, so STATUS shows
+`capturing` or `captured` in every cycle after a CAPTURE is accepted. The
+ECO stage of the flow had moved the 16 synchronizer flops to RVT with the
+other flops, and 1.5 puts them back on LVT and marks them `dont_touch`. The
+bench of 1.5 (`fix/tb.patch`, `fix/tests.patch`) adds the tests
+`late_start` and `capture_flags`, which fail on the RTL of 1.4 and pass on
+1.5's at both grades, and a bound check of the held command word (`make
+fix_commands`, `runs/fix_1.rst`). Releases 1.2 to 1.4 stay as they are, so
+that make rebuilds 1.4's final database and checks it against
+`fix/digests.txt` before the edit `fix/1_edit.tcl`, which takes a NAND3, an
+inverter and an OR2 of the spares, swaps the 16 flops and routes the
+touched nets, followed by the flow's extraction, a hold pass of its own and
+the flow's ECO and finish stages (`fix/layout.mk`). Its sign-off
+configuration, `signoff/peel_cfo_fix.toml`, has the locked limits, the
+synthesized netlist of 1.5 as the equivalence reference, a frozen table
+against 1.4 (base layers, ports, placement, pins, pin order, outline and
+clock tree, the 16 flops excepted) and goals of no cell added, removed or
+moved, 16 resized and at most 100 nets rerouted. The edit took
+`spare_35_nand3_1`, `spare_35_inv_2` and `spare_47_or2_1`, touched 12
+nets, and 65 nets were rerouted; no hold buffer was needed, and every
+target of 1.4 holds at both grades (sign-off runs fix-1v1-1 and fix-1v0-1,
+SIGNOFF PASS with 29 checks, every project check of the layout passing,
+`runs/fix_2.rst`). Make rebuilt 1.2, 1.3 and 1.4 for it from an empty build
+folder in 3 h 18 min, each final database with its recorded digest. Its
+flow is commit ad50b9d, and its records are in the commits up to
+the one that last changed this paragraph. No whole `make signoff` from a
+clean checkout has run for 1.5.
+
+    git checkout ad50b9d && make signoff GRADE=1v1 SIGNOFF_FLAGS=--record
+
+This rebuilds release 1.2 from a clean checkout and signs it off, then 1.3,
+1.4 and 1.5, each on the one before and each with its own sign-off run.
+The scripts of the metal-only trial on 1.4 (`spare/select_fix.tcl`,
+`spare/metal_fix.tcl`, `spare/trial_fix.txt` and
+`signoff/peel_cfo_spares_trial.toml`) are not part of the layout of 1.5 nor
+of CI; `make spare_trial` runs them at commit 15693c5 (`runs/spares_3.rst`).
 
 Release 1.4 is the function and the layout of release 1.3 with 1,568 spare
 cells: 1,372 gates, buffers and scan flops in 49 clusters, each within 25 um
@@ -140,7 +193,8 @@ built for the other one.
 
 ## Targets and results
 
-Figures of release 1.4 come from the sign-off runs spares-1v1-1 and
+Figures of release 1.5 come from the sign-off runs fix-1v1-1 and fix-1v0-1
+(flow of commit ad50b9d, `runs/fix_2.rst`), those of release 1.4 from the sign-off runs spares-1v1-1 and
 spares-1v0-1 (flow of commit 87864c3, `runs/spares_2.rst`), those of
 release 1.3 from the ECO's sign-off runs eco-1v1-1 and
 eco-1v0-1 (flow of commit adf0a32, `runs/signoff_6.rst`), those of release
@@ -151,29 +205,29 @@ those of release 1.0 from run 6 (flow of d149de6, `runs/signoff_3.rst`).
 Checks on the layout alone (clock tree, scan, slices, floorplan, Vt mix)
 give one figure for both grades of a release.
 
-| Target | Limit | 1.0 (run 6) | 1.1, 1v0 (run 1v0-7) | 1.1, 1v1 (run 1v1-7) | 1.2, 1v0 (run 1v0-8) | 1.2, 1v1 (run 1v1-8) | 1.3, 1v0 (run eco-1v0-1) | 1.3, 1v1 (run eco-1v1-1) | 1.4, 1v0 (run spares-1v0-1) | 1.4, 1v1 (run spares-1v1-1) |
-|---|---|---|---|---|---|---|---|---| --- | --- |
-| `core_clk` period | 904.2 ps (1v0), 813.8 ps (1v1) | 904.2 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps |
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 27 checks | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
-| Release run | SIGNOFF PASS, nothing open | | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks |
-| Setup, every mode and corner | WNS >= 0 | +63.8 ps | +113.1 ps | +22.7 ps | +118.3 ps | +27.9 ps | +118.2 ps | +27.8 ps | +118.1 ps | +27.7 ps |
-| Hold, every mode and corner | WNS >= 0 | +5.3 ps | +5.9 ps | +5.9 ps | +8.0 ps | +8.0 ps | +7.9 ps | +7.9 ps | +8.3 ps | +8.3 ps |
-| Standard-cell power (workload, TT) | 1.2 to 1.4: <= 90% of 1.1 (28.82 mW at 1v0, 31.76 mW at 1v1) | | 32.02 mW | 35.29 mW | 27.56 mW | 30.35 mW | 27.56 mW | 30.35 mW | 27.74 mW | 30.55 mW |
-| Power (workload, TT) | | 70.8 mW | 71.1 mW | 76.3 mW | 66.6 mW | 71.4 mW | 66.6 mW | 71.4 mW | 66.8 mW | 71.6 mW |
-| Static IR drop | <= 2% per rail | VSS 1.89%, VDD 1.40% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% |
-| `core_clk` insertion, SS / TT / FF | <= 350 ps at every corner | 295.6 / 238.8 / 208.9 ps | 297.5 / 241.5 / 211.9 ps | same layout | 328.0 / 256.0 / 217.1 ps | same layout | 328.5 / 256.3 / 217.4 ps | same layout | 330.3 / 256.8 / 217.5 ps | same layout |
-| `core_clk` skew, SS / TT / FF | <= 80 ps at every corner | 64.0 / 50.8 / 43.6 ps | 49.0 / 46.2 / 45.4 ps | same layout | 57.2 / 42.0 / 36.3 ps | same layout | 57.6 / 42.3 / 36.6 ps | same layout | 59.1 / 42.6 / 36.8 ps | same layout |
-| Throughput | <= 576 cycles per candidate | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 |
-| Outline | die <= 25,220 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 |
-| Cells in the final layout | 100,000 ceiling | 56,579 (54,284 synthesized) | 56,940 (54,313 synthesized) | same layout | 57,650 (54,472 synthesized) | same layout | 57,668 (18 added by the ECO) | same layout | 59,236 (1,568 spares and ties) | same layout |
-| SLVT share | <= 35% of cells | 1.0% (558) | 1.0% (575 of 56,940) | same layout | 0.1% (63 of 57,650; 9,923 RVT flops) | same layout | 0.1% (63 of 57,668) | same layout | 0.1% (63 of 59,236) | same layout |
-| Hold buffers | | 1,949 | 2,177 (2,109 after the tree, 49 at global route, 19 in the ECO stage) | same layout | 2,559 (2,363, 149, 47) | same layout | 2,562 (3 added by the ECO) | same layout | 2,562 (none added) | same layout |
-| Sliced registers on their sites | within 1 um | 4,524 of 4,524 | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout |
-| Scan chains | shift through every chain | 8 of 8 | 8 of 8 | same layout | 8 of 8 | same layout | 8 of 8 (chains 0, 2, 5 and 6 one flop longer) | same layout | 8 of 8 (1.3's chains; 196 spare flops off them) | same layout |
-| Handshake ports around each reset | the interface's edges | not checked | 17 of 17 cases | same RTL | 17 of 17 cases | same RTL | 17 of 17 cases (patched RTL) | same RTL | 1.3's RTL | same RTL |
-| Ports against 1.1 | every port in every cycle | | | | 24 of 24 bench runs equal | same RTL | against 1.2: 24 of 24 runs, every difference explained | same RTL | 1.3's RTL | same RTL |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 |
-| Supply pins and LEF | unchanged | | 418 of 418 LEF pins equal to 1.0's | same layout | LEF equal to 1.1's, shape for shape | same layout | LEF equal to 1.2's, shape for shape | same layout | LEF equal to 1.3's, shape for shape | same layout |
+| Target | Limit | 1.0 (run 6) | 1.1, 1v0 (run 1v0-7) | 1.1, 1v1 (run 1v1-7) | 1.2, 1v0 (run 1v0-8) | 1.2, 1v1 (run 1v1-8) | 1.3, 1v0 (run eco-1v0-1) | 1.3, 1v1 (run eco-1v1-1) | 1.4, 1v0 (run spares-1v0-1) | 1.4, 1v1 (run spares-1v1-1) | 1.5, 1v0 (run fix-1v0-1) | 1.5, 1v1 (run fix-1v1-1) |
+|---|---|---|---|---|---|---|---|---| --- | --- | --- | --- |
+| `core_clk` period | 904.2 ps (1v0), 813.8 ps (1v1) | 904.2 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 27 checks | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
+| Release run | SIGNOFF PASS, nothing open | | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks |
+| Setup, every mode and corner | WNS >= 0 | +63.8 ps | +113.1 ps | +22.7 ps | +118.3 ps | +27.9 ps | +118.2 ps | +27.8 ps | +118.1 ps | +27.7 ps | +117.5 ps | +27.1 ps |
+| Hold, every mode and corner | WNS >= 0 | +5.3 ps | +5.9 ps | +5.9 ps | +8.0 ps | +8.0 ps | +7.9 ps | +7.9 ps | +8.3 ps | +8.3 ps | +8.1 ps | +8.1 ps |
+| Standard-cell power (workload, TT) | 1.2 to 1.4: <= 90% of 1.1 (28.82 mW at 1v0, 31.76 mW at 1v1) | | 32.02 mW | 35.29 mW | 27.56 mW | 30.35 mW | 27.56 mW | 30.35 mW | 27.74 mW | 30.55 mW | 27.74 mW | 30.55 mW |
+| Power (workload, TT) | | 70.8 mW | 71.1 mW | 76.3 mW | 66.6 mW | 71.4 mW | 66.6 mW | 71.4 mW | 66.8 mW | 71.6 mW | 66.8 mW | 71.6 mW |
+| Static IR drop | <= 2% per rail | VSS 1.89%, VDD 1.40% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% |
+| `core_clk` insertion, SS / TT / FF | <= 350 ps at every corner | 295.6 / 238.8 / 208.9 ps | 297.5 / 241.5 / 211.9 ps | same layout | 328.0 / 256.0 / 217.1 ps | same layout | 328.5 / 256.3 / 217.4 ps | same layout | 330.3 / 256.8 / 217.5 ps | same layout | 330.4 / 256.8 / 217.6 ps | same layout |
+| `core_clk` skew, SS / TT / FF | <= 80 ps at every corner | 64.0 / 50.8 / 43.6 ps | 49.0 / 46.2 / 45.4 ps | same layout | 57.2 / 42.0 / 36.3 ps | same layout | 57.6 / 42.3 / 36.6 ps | same layout | 59.1 / 42.6 / 36.8 ps | same layout | 59.1 / 42.5 / 36.7 ps | same layout |
+| Throughput | <= 576 cycles per candidate | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 |
+| Outline | die <= 25,220 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 |
+| Cells in the final layout | 100,000 ceiling | 56,579 (54,284 synthesized) | 56,940 (54,313 synthesized) | same layout | 57,650 (54,472 synthesized) | same layout | 57,668 (18 added by the ECO) | same layout | 59,236 (1,568 spares and ties) | same layout | 59,236 (3 spares taken, 16 flops swapped to LVT) | same layout |
+| SLVT share | <= 35% of cells | 1.0% (558) | 1.0% (575 of 56,940) | same layout | 0.1% (63 of 57,650; 9,923 RVT flops) | same layout | 0.1% (63 of 57,668) | same layout | 0.1% (63 of 59,236) | same layout | 0.1% (63 of 59,236; synchronizer stages LVT) | same layout |
+| Hold buffers | | 1,949 | 2,177 (2,109 after the tree, 49 at global route, 19 in the ECO stage) | same layout | 2,559 (2,363, 149, 47) | same layout | 2,562 (3 added by the ECO) | same layout | 2,562 (none added) | same layout | 2,562 (none added) | same layout |
+| Sliced registers on their sites | within 1 um | 4,524 of 4,524 | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout |
+| Scan chains | shift through every chain | 8 of 8 | 8 of 8 | same layout | 8 of 8 | same layout | 8 of 8 (chains 0, 2, 5 and 6 one flop longer) | same layout | 8 of 8 (1.3's chains; 196 spare flops off them) | same layout | 8 of 8 (1.3's chains) | same layout |
+| Handshake ports around each reset | the interface's edges | not checked | 17 of 17 cases | same RTL | 17 of 17 cases | same RTL | 17 of 17 cases (patched RTL) | same RTL | 1.3's RTL | same RTL | 17 of 17 cases (RTL of 1.5) | same RTL |
+| Ports against 1.1 | every port in every cycle | | | | 24 of 24 bench runs equal | same RTL | against 1.2: 24 of 24 runs, every difference explained | same RTL | 1.3's RTL | same RTL | against 1.2: 24 of 24 runs, every difference explained | same RTL |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 |
+| Supply pins and LEF | unchanged | | 418 of 418 LEF pins equal to 1.0's | same layout | LEF equal to 1.1's, shape for shape | same layout | LEF equal to 1.2's, shape for shape | same layout | LEF equal to 1.3's, shape for shape | same layout | LEF equal to 1.4's, shape for shape | same layout |
 
 Insertion and skew come from `make check_clock`, the Vt share from
 `make vt_mix`, sliced registers from `make check_slices`, the scan shift
@@ -214,6 +268,15 @@ follow them (`eco/model.patch`, `eco/tests.patch`), and the patched bench
 tests them (`eco/tb.patch`, `runs/eco_bench_1.rst`). Every output port of
 the patched RTL behaves as 1.2's in every cycle of every locked bench run
 but where one of the two rules explains the difference (`make eco_ports`).
+
+Release 1.5 changes the sequencer through `fix/rtl.patch` on the copy of
+1.3: the configuration loads on `accept_start`, and STATUS bit 0 and the
+CAPTURE and START decode read `capture_start | capturing | capturing_last`.
+The interface description states both rules as those of 1.5, the bench
+tests them (`fix/tb.patch`, `runs/fix_1.rst`), and every output port of
+its RTL behaves as 1.2's in every cycle of every locked bench run but where
+a rule of 1.3 or the capturing flag of 1.5 explains the difference (`make
+fix_ports`).
 
 Closed: the specification, the reference model and its check, the RTL at
 four lanes, the self-checking testbench, coverage and mutants, the
@@ -257,6 +320,20 @@ a gate, a hold buffer and a scan flop of 1.3's ECO onto spares in metal
 alone, with the project's selection and metal-edit scripts, and passed the
 frozen base layers, equivalence, timing at both grades, routing, DRC, LVS
 and a scan shift through the moved flop's chain (`runs/spares_3.rst`).
+Release 1.5 is signed off at both grades as an ECO on 1.4's final
+database: three spares connected in the metal layers and the 16
+synchronizer stages swapped to LVT, no cell added, removed or moved, the
+frozen table (base layers outside the 16 flops, ports, placement, pins, pin
+order, outline, clock tree) unchanged, 65 nets rerouted against a goal of
+100, no hold buffer and every target of 1.4 held (`runs/fix_2.rst`). Its
+two new bench tests fail on the RTL of 1.4 and pass on 1.5's, and the
+bound command check, the port judge's rule for the capturing flag and the
+synchronizer flavour check were each seen to fail on a bad input
+(`runs/fix_1.rst`, `runs/fix_2.rst`). The layouts of 1.2, 1.3 and 1.4 were
+rebuilt for it from an empty build folder, each with its recorded digest.
+CI (`.ci/run` on a clean clone) passed 21 of 21 steps at commit 98fcfdb in
+54 minutes beside the rebuild, at the lowest priority; it was not timed
+alone at that commit.
 CI (`.ci/run` on a clean clone) passed 16 of 16 steps at commit 04fc073 in
 50 minutes beside the two final builds, at the lowest priority; its run
 alone on a clean clone of 92ad388, the commit of the 1.3 records, passed
@@ -268,12 +345,12 @@ priority; it was not timed alone at that commit.
 Open:
 - The DRC deck of the sign-off command examines 52 of the die's 260
   windows; the others were not checked.
-- Release 1.4 has had no whole `make signoff` from a clean checkout. Its layout was built by make in a build
-  folder kept from the clean builds of 8b309f9, which held 1.2's final
-  database and 1.3's edit; make finished 1.3 there, and both final
-  databases matched their recorded digests. On this machine a clean build of 1.2 alone took
-  3 h 33 min (`runs/signoff_7.rst`), so the whole chain does not fit one
-  working session beside its checks.
+- Releases 1.4 and 1.5 have had no whole `make signoff` from a clean
+  checkout. Make rebuilt the layouts of 1.2, 1.3 and 1.4 from an empty build
+  folder in 3 h 18 min, each with its recorded digest, and built 1.5 on
+  them, but the sign-off runs of 1.2, 1.3 and 1.4 and their project checks
+  did not run on that rebuild; the whole chain with its checks does not fit
+  one working session (`runs/fix_2.rst`).
 - The spare edit's detailed router works over the whole block (44 minutes)
   and stopped once on a pin of an untouched net (DRT-1231,
   `runs/spares_1.rst`). The script now routes that net again from its
@@ -281,12 +358,26 @@ Open:
 - The estimate of rerouted nets from one cluster (about 4,900) was far
   above the 608 of the whole edit, and the effect of the padding and of
   the shared leaves on that figure was not measured apart.
-- CI runs no check of the configuration of 1.4: its RTL, bench and cases
-  are 1.3's, whose lock, design and bench checks CI runs, and its layout is
-  not built in CI.
+- CI runs the bench, mutants and coverage of 1.5's RTL and the lock,
+  design and bench checks of 1.3's, but no layout of 1.3, 1.4 or 1.5.
 - The picture at the top shows the placement of 1.4 with the spares
-  highlighted and without the wires; the routed picture of 1.3 with its
-  ECO cells marked is `runs/routed_eco.png`.
+  highlighted and without the wires. The routed picture of 1.5 around its
+  edit is `runs/fix.png`, and that of 1.3 with its ECO cells marked is
+  `runs/routed_eco.png`.
+- The bench cannot reach the cycle after a CAPTURE is accepted with a
+  status snapshot, since snapshots start two core edges after a ring edge
+  and that cycle falls four after one, so `capture_flags` tests the end of
+  a capture alone (`runs/fix_1.rst`). The fix covers both ends by
+  construction.
+- The edit of 1.5 routes with the whole-block detailed router (18
+  minutes), which moved 53 nets beside the 12 that it edited, and has no
+  fallback for a router stop on an untouched pin (DRT-1231), which the
+  spare edit met once.
+- The make rules of 1.3 and 1.4 (`eco/eco.mk`, `spare/spare.mk`) are read
+  before the Makefile sets its stage inputs, so their stamps leave out
+  `flow/settings.tcl`, `flow/libraries.tcl`, `flow/config.mk`, the kit's
+  files and the timing files. A change of those alone does not rebuild the
+  ECO stages of 1.3 and 1.4; 1.5's rules are read after them and list them.
 - Release 1.3 is signed off by runs eco-1v1-1 and eco-1v0-1 of commit
   adf0a32. The tests added after it, `make eco_clamp_edge` and the cases
   `saturate_edge` and `saturate_edge_low` with the bench test
@@ -301,8 +392,8 @@ Open:
 - The ECO's frozen table keeps the ports, placement, pins, pin order and
   outline; the clock tree and the wires outside the 170 rerouted nets are
   not held by it, though the 1.2 clock figures moved by less than 0.5 ps.
-- Grade 1v1's setup margin is 27.9 ps, at `s_axis_tvalid` into the capture
-  writer's beat count, and the output `retune_valid` keeps 32.1 ps.
+- Grade 1v1's setup margin is 27.1 ps in 1.5 (27.9 ps in 1.2), at
+  `s_axis_tvalid` into the capture writer's beat count.
 - The layout has 2,559 hold buffers, 382 more than release 1.1, in every
   class (`runs/power_2.rst`). The gated leaves arrive later than the free
   leaves and the port heads, and the capture writer's beat registers left
@@ -317,8 +408,8 @@ Open:
   `cand_ready` and `retune_ready` reach their registers through a few gates
   (`doc/integration.rst`).
 - `test_mode` is read by no logic (listed with its reason).
-- Three mutants of the sign-off command's draw survive in releases 1.2
-  and 1.3, the same three (`runs/signoff_5.rst`, `runs/eco_bench_1.rst`): a clock gate's test enable, which `make gates`
+- Three mutants of the sign-off command's draw survive in releases 1.2,
+  1.3 and 1.5, the same three (`runs/signoff_5.rst`, `runs/eco_bench_1.rst`): a clock gate's test enable, which `make gates`
   catches; the lanes' dumped sums loading at every edge of their gate, which
   `make gates` catches since commit 9ca7d47, after the final builds' commit;
   and the lost reset of the peak interpolation's `done`, which no port and
@@ -333,6 +424,19 @@ Open:
 - The shift mode has no Liberty model.
 - The clock check extracts the database again to hold the SPEF to it; a
   change to the finish stage's extraction must be made in the check too.
+
+## Release 1.5
+
+Release 1.5 is release 1.4 with the fix: `fix/` holds the patches of the
+RTL, bench and cases, the design files, the edit and hold scripts, the make
+rules and checks, the recorded digests of 1.2 to 1.4, the path report and
+the picture, and `signoff/peel_cfo_fix.toml` signs it off. `make fix_views
+GRADE=...` writes the views of each grade from the layout of 1.5 into
+`build/views/fix_GRADE/`. For software, a START written as a run ends runs
+on its own configuration, and STATUS shows a capture flag in every cycle of
+a capture. For the chip, the LEF, ports, pins and scan chain file are
+1.4's, and the netlist, GDS, SPEF and timing views are new
+(`doc/integration.rst`).
 
 ## Release 1.4
 
@@ -407,8 +511,9 @@ its outline, pins and supply pins are the same. The known limits of release
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with the slice site map |
 | `eco/` | release 1.3: patches of the RTL, bench, cases and model, the ECO's edit and hold scripts, its make rules and checks, the path report and the marked picture |
 | `spare/` | release 1.4: the spare edit and hold scripts, make rules, the recorded digests of 1.2 and 1.3, the selection and metal-edit scripts of a later fix, the trial's fix, the count of rerouted nets and the picture |
+| `fix/` | release 1.5: patches of the RTL, bench and cases, its design files, the edit and hold scripts on 1.4's layout, the recorded digests of 1.2 to 1.4, its make rules and checks |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
-| `signoff/` | sign-off configurations of release 1.2 (`peel_cfo.toml`), of the ECO of 1.3 (`peel_cfo_eco.toml`) and of the spares of 1.4 (`peel_cfo_spares.toml`), each with one variant per grade, of the metal-only trial on 1.4 (`peel_cfo_spares_trial.toml`), locked limits and open items |
+| `signoff/` | sign-off configurations of release 1.2 (`peel_cfo.toml`), of the ECO of 1.3 (`peel_cfo_eco.toml`) of the spares of 1.4 (`peel_cfo_spares.toml`) and of the fix of 1.5 (`peel_cfo_fix.toml`), each with one variant per grade, of the metal-only trial on 1.4 (`peel_cfo_spares_trial.toml`), locked limits and open items |
 | `runs/` | run table, run records, layout picture and report excerpts |
 | `design.json`, `design_1v1.json` | design files of grades 1v0 and 1v1, equal but for `core_clk`'s period (those of the ECO are `eco/design_1v0.json` and `eco/design_1v1.json`) |
 
@@ -418,15 +523,17 @@ The project needs the machine's `signoff` command (the sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout's Python module,
 Python 3 with NumPy, GNU make and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. Only `signoff run
-signoff/peel_cfo.toml -D grade=GRADE` (release 1.2) or `signoff run
-signoff/peel_cfo_eco.toml -D grade=GRADE` (release 1.3) ending in SIGNOFF
+signoff/peel_cfo.toml -D grade=GRADE` (release 1.2), `signoff run
+signoff/peel_cfo_eco.toml -D grade=GRADE` (release 1.3), `signoff run
+signoff/peel_cfo_spares.toml -D grade=GRADE` (release 1.4) or `signoff run
+signoff/peel_cfo_fix.toml -D grade=GRADE` (release 1.5) ending in SIGNOFF
 PASS means signed off.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: sign-off checks `lock,design,bench` of both grades of release 1.2 and of the ECO of release 1.3, mutants and coverage of the ECO, the model checks of 1.2 and 1.3, the four-state, latency, clock-gate and reset-edge benches and the clamp check on the patched RTL, the flow through placement, `signoff run --early` of both grades on the placed database, and the floorplan and scan check |
+| `make test` | the test command of CI: sign-off checks `lock,design,bench` of both grades of releases 1.2, 1.3 and 1.5, mutants and coverage of 1.5, the model checks of 1.2, 1.3 and 1.5, the four-state, latency, clock-gate and reset-edge benches, the clamp check and the command check on the RTL of 1.5, the flow through placement, `signoff run --early` of both grades on the placed database, and the floorplan and scan check |
 | `make model` | the model's check against the committed cases |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make route` | clock tree (with the scan chains stitched again) and routing after placement |
@@ -450,7 +557,12 @@ PASS means signed off.
 | `make spare_trial` | the metal-only fix of `spare/trial_fix.txt` on a copy of the layout of 1.4 (`build/spare/trial/`), its checks with `signoff run --only` at both grades and a scan shift |
 | `make spare_picture` | the placement picture of 1.4 with the spares highlighted |
 | `make spare_rerouted_slack GRADE=...` | the worst setup and hold slack at the pins of each rerouted net of 1.3, in 1.3 and in 1.4 |
-| `make signoff` | the whole flow, the complete sign-off run of `GRADE` (1v0 by default) and the project's own checks, the power limit and the port comparison with 1.1 among them, then the ECO of release 1.3 and the spares of release 1.4, each with its own sign-off run and checks (`SIGNOFF_FLAGS=--record` writes the grade's rows of `runs/signoff.csv` for all three) |
+| `make fix_sources`, `make fix_synth`, `make fix_model` | the sources of release 1.5 in `build/fix/src` (1.3's patched copy with `fix/*.patch`), their synthesis (the reference for equivalence) and the model's check |
+| `make fix_xprop`, `fix_latency`, `fix_reset_edges`, `fix_gates`, `fix_clamp_edge`, `fix_ports` | the checks of 1.3's patched RTL on the RTL of 1.5; the port comparison with 1.2 also explains the capturing flag of 1.5 |
+| `make fix_commands` | the bench of 1.5 with a check bound into the sequencer, on every run of both grades: the held command word is stable from the take to the decode, and an accepted START has the configuration sent with it (`FIX_COMMANDS_RTL=build/eco/src/rtl` runs it on the RTL of 1.4) |
+| `make fix_layout` | the fix of release 1.5 on the final database of 1.4, into `build/fix/flow/`, after `make fix_digests` has held the rebuilt databases of 1.2 to 1.4 to `fix/digests.txt` |
+| `make fix_check_floorplan`, `fix_scan`, `fix_check_clock`, `fix_check_views`, `fix_lef`, `fix_vt_mix`, `fix_sync_flavour`, `fix_power_limit` | the project's checks of the layout of 1.5: chains with the spare flops off them, slice sites, scan shift, insertion and skew, views, the LEF against 1.4's, the Vt mix, both stages of every synchronizer on LVT and `dont_touch`, and the power limit |
+| `make signoff` | the whole flow, the complete sign-off run of `GRADE` (1v0 by default) and the project's own checks, the power limit and the port comparison with 1.1 among them, then the ECO of release 1.3, the spares of release 1.4 and the fix of release 1.5, each with its own sign-off run and checks (`SIGNOFF_FLAGS=--record` writes the grade's rows of `runs/signoff.csv` for all four) |
 
 A stage runs again when the content of its inputs changes, so a new
 checkout over a kept `build/` runs nothing. `build/` is scratch and never
