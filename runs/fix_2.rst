@@ -177,11 +177,24 @@ Project checks
    core_clk at SS: 9630 sinks with 8 SRAM, insertion 330.4 ps against 350, skew 59.1 ps against 80: PASS
    core_clk at TT: 9630 sinks with 8 SRAM, insertion 256.8 ps against 350, skew 42.5 ps against 80: PASS
    core_clk at FF: 9630 sinks with 8 SRAM, insertion 217.6 ps against 350, skew 36.7 ps against 80: PASS
-   check_views: PASS                        (1v1: LEF pins, GDS, SDC of both modes, Liberty)
-   compare_lef: PASS, equal shape for shape (1.4's LEF of 418 pins and 545 shapes against 1.5's)
+   check_views: PASS                        (each grade: LEF pins, GDS, SDC of both modes, Liberty)
+   compare_lef: PASS, equal shape for shape (each grade: 1.4's LEF of 418 pins and 545 shapes against 1.5's)
 
 ``make fix_sync_flavour`` failed on 1.2's final layout, whose 16 stages are
 RVT and free, before the edit existed.
+
+The function checks of 1.5 (``make fix_checks``) ran again after the
+layout, on the committed sources, with the results of ``fix_1.rst``:
+
+.. code-block:: text
+
+   XPROP PASS
+   measured 20 cycles from capture read to decimator input, limit 21
+   check_reset_edges: PASS
+   GATES PASS
+   check_ports: PASS 24 runs, every difference from rtl explained
+   72 passed, 0 failed
+   check_commands: PASS 24 runs, 1447 commands taken, 139 STARTs accepted
 
 Release runs
 ------------
