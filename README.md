@@ -79,7 +79,7 @@ of CI; `make spare_trial` runs them at commit 15693c5 (`runs/spares_3.rst`).
 Release 1.4 is the function and the layout of release 1.3 with 1,568 spare
 cells: 1,372 gates, buffers and scan flops in 49 clusters, each within 25 um
 of every placed cell of 1.3, and 196 tie cells (the plan is in
-`doc/spec.rst`, section Spare cells). Release 1.3's RTL, flow, patches, ECO
+the specification, section Spare cells). Release 1.3's RTL, flow, patches, ECO
 scripts and sign-off configurations stay as they are, so that make rebuilds
 1.3's final database (1.2's, then the ECO of 1.3), and checks it against
 the recorded digest (`spare/digests.txt`) before the spare edit
@@ -288,7 +288,7 @@ cause (`runs/grade_1.rst`). The power grid has supply straps over every SRAM
 wires and routes only the nets it touched. Make rebuilds a stage when the
 content of its inputs changes (`runs/rebuild_1.rst`). The hand-off views
 carry the sign-off derates and are held to the layout and to flat timing by
-`make check_views` (`doc/integration.rst`). The standard-cell power of
+`make check_views` (integration notes). The standard-cell power of
 release 1.2 is under 90% of 1.1's at both grades (`runs/power_2.rst`), and
 the split of 1.1's power by unit that led to the changes is in
 `runs/power_1.rst`. The ECO stage moves the flops with setup margin to RVT.
@@ -406,7 +406,7 @@ Open:
   no sign-off run.
 - The handshake outputs pass a reset mask after their registers, and
   `cand_ready` and `retune_ready` reach their registers through a few gates
-  (`doc/integration.rst`).
+  (integration notes).
 - `test_mode` is read by no logic (listed with its reason).
 - Three mutants of the sign-off command's draw survive in releases 1.2,
   1.3 and 1.5, the same three (`runs/signoff_5.rst`, `runs/eco_bench_1.rst`): a clock gate's test enable, which `make gates`
@@ -436,7 +436,7 @@ GRADE=...` writes the views of each grade from the layout of 1.5 into
 on its own configuration, and STATUS shows a capture flag in every cycle of
 a capture. For the chip, the LEF, ports, pins and scan chain file are
 1.4's, and the netlist, GDS, SPEF and timing views are new
-(`doc/integration.rst`).
+(integration notes).
 
 ## Release 1.4
 
@@ -448,7 +448,7 @@ selection and metal-edit scripts for a later fix and the fix of the trial;
 GRADE=...` writes the views of each grade from the layout of 1.4 into
 `build/views/spare_GRADE/`. For software nothing changes. For the chip, the
 LEF, ports, pins and scan chain file are 1.3's, and the netlist, GDS, SPEF
-and timing views are new (`doc/integration.rst`).
+and timing views are new (integration notes).
 
 ## Release 1.3
 
@@ -461,7 +461,7 @@ software, START needs a stored capture and STATUS bit 19 flags a clamped
 slope. For the chip, the LEF is 1.2's, and the netlist, GDS, SPEF, timing
 views and scan chain file are new; four chains are one flop longer, with
 their `scan_out` polarity turned. The standard cells draw 30.35 mW at 1v1
-and 27.56 mW at 1v0, 0.002 mW more than 1.2 (`doc/integration.rst`).
+and 27.56 mW at 1v0, 0.002 mW more than 1.2 (integration notes).
 
 ## Release 1.2
 
@@ -471,7 +471,7 @@ clean checkout, and the views of each grade that `make views GRADE=...`
 writes into `build/views/GRADE/`. Its LEF equals 1.1's shape for shape, so
 a chip that holds 1.1 takes 1.2 with new timing and power views: the
 standard cells draw 30.3 mW at 1v1 and 27.6 mW at 1v0, 14% less than in
-1.1, and the total is 71.4 and 66.6 mW (`doc/integration.rst`). The scan
+1.1, and the total is 71.4 and 66.6 mW (integration notes). The scan
 chains keep their lengths and polarity, with a new order within them.
 
 ## Release 1.1
@@ -484,7 +484,7 @@ views of each grade that `make views GRADE=...` writes into
 libraries, netlist, SPEF, SDC of each mode at the grade's period, the scan
 chain order, the slice placement script with its site map, and the grade's
 sign-off figures. All but the SDC and the figures are the same for both
-grades, the Liberty views within 0.001 ps. Chip integration reads `doc/integration.rst`, which gives power,
+grades, the Liberty views within 0.001 ps. Chip integration reads the integration notes, which give power,
 supply current and IR share for each grade. Each grade is rebuilt and signed
 off from committed files by one command:
 
