@@ -378,6 +378,10 @@ Open:
   `flow/settings.tcl`, `flow/libraries.tcl`, `flow/config.mk`, the kit's
   files and the timing files. A change of those alone does not rebuild the
   ECO stages of 1.3 and 1.4; 1.5's rules are read after them and list them.
+- `fix/3_hold.tcl` and parts of `fix/1_edit.tcl` (net signatures, spare
+  search, route) repeat code of the hold, spare and metal-edit scripts of
+  1.3 and 1.4, which stay as they are so that make rebuilds those releases
+  byte for byte.
 - Release 1.3 is signed off by runs eco-1v1-1 and eco-1v0-1 of commit
   adf0a32. The tests added after it, `make eco_clamp_edge` and the cases
   `saturate_edge` and `saturate_edge_low` with the bench test
