@@ -332,8 +332,8 @@ synchronizer flavour check were each seen to fail on a bad input
 (`runs/fix_1.rst`, `runs/fix_2.rst`). The layouts of 1.2, 1.3 and 1.4 were
 rebuilt for it from an empty build folder, each with its recorded digest.
 CI (`.ci/run` on a clean clone) passed 21 of 21 steps at commit 98fcfdb in
-54 minutes beside the rebuild, at the lowest priority; it was not timed
-alone at that commit.
+54 minutes beside the rebuild, at the lowest priority, and at commit
+10694cc in 48 minutes with no other heavy job on the machine.
 CI (`.ci/run` on a clean clone) passed 16 of 16 steps at commit 04fc073 in
 50 minutes beside the two final builds, at the lowest priority; its run
 alone on a clean clone of 92ad388, the commit of the 1.3 records, passed
@@ -359,7 +359,9 @@ Open:
   above the 608 of the whole edit, and the effect of the padding and of
   the shared leaves on that figure was not measured apart.
 - CI runs the bench, mutants and coverage of 1.5's RTL and the lock,
-  design and bench checks of 1.3's, but no layout of 1.3, 1.4 or 1.5.
+  design and bench checks of 1.3's, but no layout of 1.3, 1.4 or 1.5. It
+  took 48 minutes at 10694cc, over its 20-minute aim, most of it in the
+  Verilator builds of the benches, each compiled on its own.
 - The picture at the top shows the placement of 1.4 with the spares
   highlighted and without the wires. The routed picture of 1.5 around its
   edit is `runs/fix.png`, and that of 1.3 with its ECO cells marked is
