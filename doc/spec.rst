@@ -335,8 +335,10 @@ fixed program. From the end of the pass, as ``PASS_CYCLES`` counts it, to
 the edge that raises ``retune_valid`` or starts the fetch of the second
 pass, it takes 3,621 cycles with a fit, 1,787 with the offset alone and 284
 with no fit, so 3,621 at most. The first bank read of a run comes 8 cycles
-after START reaches the core, and that of a second pass 72 cycles after its
-fetch starts.
+after START reaches the core, or 9 when the peak port takes a peak at the
+edge at which ``peak_ready`` falls, and a run with no peaks raises
+``retune_valid`` 10 cycles after START reaches the core. The first bank read
+of a second pass comes 72 cycles after its fetch starts.
 
 Run sequence
 ------------
