@@ -8,7 +8,8 @@ include fix/checks.mk
 OPENROAD = openroad -no_init -exit
 STAGE_TCL = flow/settings.tcl flow/libraries.tcl flow/config.mk
 
-.PHONY: all synth floorplan pdn place cts route eco finish slice_map check_floorplan early model cases bench xprop latency scan check_clock views test test_bench test_mutants_coverage test_model test_xprop test_latency test_place test_early test_check_floorplan test_scan paths picture vt_mix signoff clean FORCE check_slices gates test_gates check_views setup_classes reset_edges test_reset_edges test_bench_1v1 test_early_1v1 power_estimate ports test_ports power_limit gate_duty flavour_power
+.PHONY: all synth floorplan pdn place cts route eco finish slice_map check_floorplan early model cases bench xprop latency scan check_clock views test test_bench test_mutants_coverage test_model test_xprop test_latency test_place test_early test_check_floorplan test_scan paths picture vt_mix signoff clean FORCE check_slices gates test_gates check_views setup_classes reset_edges test_reset_edges test_bench_1v1 test_early_1v1 power_estimate ports test_ports power_limit gate_duty flavour_power \
+        bends eco_bends spare_bends fix_bends test_bends
 .DELETE_ON_ERROR:
 
 all: place
@@ -218,6 +219,22 @@ check_slices: $(BUILD)/7_finish.odb
 	FINAL_DB=$(BUILD)/7_finish.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_slices.log; \
 	  grep -q "^check_floorplan: PASS" $(BUILD)/check_slices.log
 
+# The kit's bend rules of M4 to M7 (M6.AUX.3, "M6 may not bend") over the
+# whole final GDS, where the sign-off command's deck reads a sample of
+# windows. The releases' layouts each have a target of their own.
+CHECK_BENDS = $(or $(PYTHON_EXE),python3) scripts/check_bends.py
+bends: $(BUILD)/7_finish.odb
+	$(CHECK_BENDS) $(BUILD)/7_finish.gds
+eco_bends: $(ECO_DB)
+	$(CHECK_BENDS) $(ECO_FLOW)/7_finish.gds
+spare_bends: $(SPARE_DB)
+	$(CHECK_BENDS) $(SPARE_FLOW)/7_finish.gds
+fix_bends: $(FIX_DB)
+	$(CHECK_BENDS) $(FIX_FLOW)/7_finish.gds
+# The check itself on small cases with and without bends
+test_bends:
+	bash tests/bends/run.sh build/tests/bends
+
 # Handshake ports on the exact edges around each reset
 reset_edges:
 	bash scripts/check_reset_edges.sh
@@ -261,7 +278,7 @@ power_estimate:
 # runs them on both.
 TEST_STEPS = bench bench_1v1 eco_bench eco_bench_1v1 fix_bench fix_bench_1v1 fix_mutants_coverage model eco_model \
              fix_model fix_xprop fix_latency fix_gates fix_reset_edges fix_clamp_edge fix_commands \
-             place early early_1v1 check_floorplan scan
+             place early early_1v1 check_floorplan scan bends
 
 test:
 	@passed=0; failed=0; failures=""; \
@@ -344,7 +361,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/7_finish.odb
 	signoff run signoff/peel_cfo.toml -D grade=$(GRADE) -j 10 $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME); \
 	  status=$$?; \
-	  $(MAKE) -k --no-print-directory power_limit xprop latency gates ports reset_edges check_floorplan check_slices scan check_clock check_views || status=1; \
+	  $(MAKE) -k --no-print-directory power_limit xprop latency gates ports reset_edges check_floorplan check_slices bends scan check_clock check_views || status=1; \
 	  $(MAKE) --no-print-directory vt_mix DATABASE=$(BUILD)/7_finish.odb || status=1; \
 	  $(MAKE) --no-print-directory eco_signoff || status=1; \
 	  $(MAKE) --no-print-directory spare_signoff || status=1; \

@@ -91,7 +91,7 @@ ECO_NAME = $(DESIGN)_eco-$(GRADE)
 ECO_DB = $(ECO_FLOW)/7_finish.odb
 ECO_VIEWS = build/views/eco_$(GRADE)
 ECO_FUNCTION_CHECKS = eco_checks eco_model
-ECO_CHECKS = eco_power_limit eco_check_floorplan eco_scan eco_check_clock eco_check_views eco_lef eco_vt_mix
+ECO_CHECKS = eco_power_limit eco_check_floorplan eco_bends eco_scan eco_check_clock eco_check_views eco_lef eco_vt_mix
 
 .PHONY: eco_signoff eco_views $(ECO_CHECKS)
 

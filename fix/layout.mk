@@ -62,7 +62,7 @@ endif
 # layout.
 FIX_NAME = $(DESIGN)_fix-$(GRADE)
 FIX_VIEWS = build/views/fix_$(GRADE)
-FIX_CHECKS = fix_power_limit fix_check_floorplan fix_scan fix_check_clock fix_check_views fix_lef fix_vt_mix fix_sync_flavour
+FIX_CHECKS = fix_power_limit fix_check_floorplan fix_bends fix_scan fix_check_clock fix_check_views fix_lef fix_vt_mix fix_sync_flavour
 
 .PHONY: fix_signoff fix_views $(FIX_CHECKS)
 

@@ -62,7 +62,7 @@ endif
 # layout. The function is 1.3's, whose own checks ran in eco_signoff.
 SPARE_NAME = $(DESIGN)_spares-$(GRADE)
 SPARE_VIEWS = build/views/spare_$(GRADE)
-SPARE_CHECKS = spare_power_limit spare_check_spares spare_check_floorplan spare_scan spare_check_clock \
+SPARE_CHECKS = spare_power_limit spare_check_spares spare_check_floorplan spare_bends spare_scan spare_check_clock \
                spare_check_views spare_lef spare_vt_mix
 
 .PHONY: spare_signoff spare_views $(SPARE_CHECKS)
