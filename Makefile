@@ -66,6 +66,7 @@ TIMING_FILES = flow/timing.tcl $(SDC_FUNC) constraints/common.tcl /opt/signoff/s
 
 # Release 1.5's stamps list the stage inputs above, so its rules come after them.
 include fix/layout.mk
+include landing/landing.mk
 
 $(BUILD)/1_synth.v.inputs: $(RTL_FILES) flow/1_synth.tcl flow/config.mk $(SYNTH_LIBS) $(MACRO_LIBS) $(ABC_SCRIPT)
 $(BUILD)/2_floorplan.odb.inputs: $(BUILD)/1_synth.v.sha256 flow/2_floorplan.tcl flow/scan_replace.tcl $(STAGE_TCL) $(KIT_FILES)
@@ -366,4 +367,5 @@ signoff: $(BUILD)/7_finish.odb
 	  $(MAKE) --no-print-directory eco_signoff || status=1; \
 	  $(MAKE) --no-print-directory spare_signoff || status=1; \
 	  $(MAKE) --no-print-directory fix_signoff || status=1; \
+	  $(MAKE) --no-print-directory landing_signoff || status=1; \
 	  exit $$status

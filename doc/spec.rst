@@ -494,13 +494,14 @@ Power grid. M1 and M2 followpins, M5 and M6 straps over cells and macros at a
 the block's supply pins. One more M5 pair runs along the row ends of the bank
 channel beside the east column. Over the 128x64 SRAMs the M7 straps run at
 the M6 pitch, and over the banks M5 meets M8 through via stacks where M8
-crosses, each stack landing on M6 in one rectangle over the pads of its V5
-and V6 cuts, since the kit's rule M6.AUX.3 allows no bend in M6. The grid
-stage adds M8 straps of each net over each SRAM where its
+crosses. The grid stage adds M8 straps of each net over each SRAM where its
 M7 straps or via stacks are more than 5 um from a crossing of that net, each
 joined to the M9 straps of its net on both sides, and the router keeps the
-signal wires clear of their stacks. Signals use M1 to M7. Taps stand at most
-25 um apart, against the kit's 30 um.
+signal wires clear of their stacks. The stacks under these added straps have
+no M6 landing in releases 1.2 to 1.5, so their V5 and V6 pads cross, which
+the kit's rule M6.AUX.3 (M6 may not bend) forbids. Release 1.6 adds one M6
+rectangle over both pads at each of them. Signals use M1 to M7. Taps stand
+at most 25 um apart, against the kit's 30 um.
 
 Clocking
 --------

@@ -32,38 +32,6 @@ proc net_shapes {net layer} {
   return $shapes
 }
 
-# LANDINGS
-# The vias of a stack land on the routing layers between their cuts with pads
-# of different extents: on M6, 0.046 x 0.522 um over the V5 cuts and
-# 0.054 x 0.500 um under the V6 cuts. Their union is a cross, and the kit's
-# rule M6.AUX.3 (M6 may not bend) takes its inner corners as bends. Each
-# layer that two vias of a stack share, where no pad holds the others, gets
-# one rectangle over the pads: the DRCFILL shape that pdngen draws in its own
-# stacks. The boxes are relative to the stack's origin:
-# {layer xMin yMin xMax yMax}.
-proc landings {vias} {
-  set pads {}
-  foreach via $vias {
-    foreach box [$via getBoxes] {
-      set layer [$box getTechLayer]
-      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-      dict lappend pads [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set result {}
-  dict for {name boxes} $pads {
-    if {[llength $boxes] < 2} continue
-    set x0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
-    set y0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
-    set x1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
-    set y1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
-    # A pad that holds the others already is the landing.
-    if {[list $x0 $y0 $x1 $y1] in $boxes} continue
-    lappend result [list [[ord::get_db_tech] findLayer $name] $x0 $y0 $x1 $y1]
-  }
-  return $result
-}
-
 proc inside {box area} {
   expr {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]}
 }
@@ -164,11 +132,6 @@ foreach {name other_name} {VDD VSS VSS VDD} {
       odb::dbSBox_create $wire $m8 $x0 [expr {$y - $half}] $x1 [expr {$y + $half}] STRIPE
       foreach x $joined {
         foreach via $vias { odb::dbSBox_create $wire $via $x $y STRIPE }
-        foreach pad [landings $vias] {
-          lassign $pad layer x0_pad y0_pad x1_pad y1_pad
-          odb::dbSBox_create $wire $layer [expr {$x + $x0_pad}] [expr {$y + $y0_pad}] \
-            [expr {$x + $x1_pad}] [expr {$y + $y1_pad}] DRCFILL
-        }
       }
       foreach x $m9 { odb::dbSBox_create $wire $m9_via $x $y STRIPE }
       lappend crossings $y
