@@ -21,6 +21,19 @@ shape for shape (``scripts/compare_lef.py``), and the LEF of release 1.1
 has the pins of release 1.0's. A chip built for release 1.1 takes release
 1.2 with new timing and power views and nothing else.
 
+Release 1.6
+-----------
+
+The GDS of releases 1.2 to 1.5 breaks the kit's rule M6.AUX.3 (M6 may not
+bend) at the 68 supply via stacks under the M8 straps over the banks, where
+the pads of the V5 and V6 cuts cross. Each stack gives four markers, 272 in
+all (``make bends`` on the rebuilt layout of 1.2). Release 1.6 adds one M6
+rectangle of 0.054 x 0.522 um over both pads of each of these stacks, on its
+supply net, as a metal-only ECO on the final layout of 1.5. No cell, pin,
+signal wire or via changes. Release 1.6 has not yet been built from 1.5 or
+signed off, so its views have not been written or compared with 1.5's
+(``runs/landing_1.rst``).
+
 Release 1.5
 -----------
 
@@ -621,7 +634,9 @@ Not checked
 -----------
 
 - The DRC deck of the sign-off command examined 52 of the die's 260
-  windows in sign-off runs 1v1-8 and 1v0-8. The others were not checked.
+  windows in sign-off runs 1v1-8 and 1v0-8. Outside them, only the deck's
+  bend rules of M4 to M7 are run, over the whole die, by ``make bends``.
+  The other rules were not checked there.
 - The SRAMs have no layout in the kit, so their cells in the GDS are empty,
   and their timing views are typical only. Figures that rest on them are
   estimates.

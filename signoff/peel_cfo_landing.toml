@@ -23,6 +23,8 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M7", "M8", "M9", "V0", "V1", "V2", "V3"
 reason = "release 1.6 adds supply metal on M6 alone, to the layout that the chip holds as release 1.5"
 
 # GOALS
+# No cell changes. The sign-off command counts VDD and VSS as rerouted nets,
+# since their M6 shapes change, and no other net may move.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -41,4 +43,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+min = 2
+max = 2

@@ -20,7 +20,10 @@ spare cells to the layout of 1.3, so that a later fix can be made in the
 metal layers alone. Release 1.5 runs a START that arrives as a run ends on
 its own configuration, shows a capture flag in STATUS in every cycle of a
 capture, and puts the synchronizer flops back on LVT, as an ECO on the
-layout of 1.4 that uses its spares.
+layout of 1.4 that uses its spares. Release 1.6 adds an M6 landing at each
+of the 68 supply via stacks over the banks whose pads cross, which the
+kit's rule M6.AUX.3 forbids in the layouts of 1.2 to 1.5, as a metal-only
+ECO on the layout of 1.5. It has not yet been built or signed off.
 
 ![Placement of release 1.4, with the 49 clusters of spare cells highlighted](runs/spares.png)
 
@@ -34,6 +37,27 @@ layout of 1.4 that uses its spares.
 | 1.3 | adf0a32 | runs eco-1v1-1, eco-1v0-1 | `runs/signoff_6.rst` |
 | 1.4 | 87864c3 | runs spares-1v1-1, spares-1v0-1 | `runs/spares_2.rst` |
 | 1.5 | ad50b9d | runs fix-1v1-1, fix-1v0-1 | `runs/fix_2.rst` |
+| 1.6 | landing stage of 4ce4596 | not signed off | `runs/landing_1.rst` |
+
+Release 1.6 keeps every cell, signal wire and via of 1.5 and adds supply
+metal on M6 alone. The grid stage of 1.2 (`flow/sram_straps.tcl`) stands
+the M8 straps that it adds over the banks on stacks of three vias with no
+M6 landing, so at each of the 68 stacks the V5 pad (0.046 x 0.522 um) and
+the V6 pad (0.054 x 0.500 um) cross, and the kit's rule M6.AUX.3 (M6 may
+not bend) marks the four inner corners. The sign-off command's deck reads
+52 of the die's 260 windows, and none of its runs drew one of these stacks.
+`make bends` runs the deck's bend rules of M4 to M7 over the whole final
+GDS, and finds the 272 markers in the layout of 1.2 rebuilt with its
+recorded digest (`signoff/pending`). The grid script is frozen with 1.2, so
+the fix is a script on the final database of 1.5 (`landing/1_landings.tcl`,
+`landing/landing.mk`), with its own configuration,
+`signoff/peel_cfo_landing.toml`, which freezes every layer but M6 and the
+netlist, placement, pins, outline and clock tree against 1.5 and allows no
+cell or net change. On the grid database of 1.2 the script added 68
+rectangles of 0.054 x 0.522 um, all on M6, and the bend check then passed
+(`runs/landing_1.rst`). Release 1.6 has not been built, because the rebuild
+of 1.2 to 1.5 from an empty build folder had not reached 1.5 when it was
+stopped, and it has no sign-off run.
 
 Release 1.5 changes the sequencer through `fix/rtl.patch`, applied after
 1.3's patches: the configuration registers load in the cycle that accepts a
@@ -227,13 +251,16 @@ give one figure for both grades of a release.
 | Handshake ports around each reset | the interface's edges | not checked | 17 of 17 cases | same RTL | 17 of 17 cases | same RTL | 17 of 17 cases (patched RTL) | same RTL | 1.3's RTL | same RTL | 17 of 17 cases (RTL of 1.5) | same RTL |
 | Ports against 1.1 | every port in every cycle | | | | 24 of 24 bench runs equal | same RTL | against 1.2: 24 of 24 runs, every difference explained | same RTL | 1.3's RTL | same RTL | against 1.2: 24 of 24 runs, every difference explained | same RTL |
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 |
+| M4 to M7 bends over the whole die (`make bends`) | none | not checked | not checked | same layout | 272 on M6, at 68 stacks | same layout | not measured | same layout | not measured | same layout | not measured | same layout |
 | Supply pins and LEF | unchanged | | 418 of 418 LEF pins equal to 1.0's | same layout | LEF equal to 1.1's, shape for shape | same layout | LEF equal to 1.2's, shape for shape | same layout | LEF equal to 1.3's, shape for shape | same layout | LEF equal to 1.4's, shape for shape | same layout |
 
 Insertion and skew come from `make check_clock`, the Vt share from
 `make vt_mix`, sliced registers from `make check_slices`, the scan shift
 from `make scan`, the reset edges from `make reset_edges`, the ports from
 `make ports` and the standard-cell power from `make power_limit`, each run
-by the grade's `make signoff`. Power and IR drop are estimates, since the
+by the grade's `make signoff`. The bends come from `make bends` and its
+kin on the layouts rebuilt at commit 4ce4596, each with its recorded
+digest (`runs/landing_1.rst`). Power and IR drop are estimates, since the
 SRAMs have typical views only and 2.5 mW each. In release 1.2 the worst
 setup path is `s_axis_tvalid` into the capture writer's beat count (+27.9
 ps at 1v1), and the worst hold path `retune_ready` into its register at FF
@@ -331,6 +358,9 @@ bound command check, the port judge's rule for the capturing flag and the
 synchronizer flavour check were each seen to fail on a bad input
 (`runs/fix_1.rst`, `runs/fix_2.rst`). The layouts of 1.2, 1.3 and 1.4 were
 rebuilt for it from an empty build folder, each with its recorded digest.
+CI (`.ci/run` on a clean clone) passed 22 of 22 steps, the bend check's
+self-test among them, at commit d09f475 in 51 minutes (3,032 s) beside a
+layout build, at the lowest priority.
 CI (`.ci/run` on a clean clone) passed 21 of 21 steps at commit 98fcfdb in
 54 minutes beside the rebuild, at the lowest priority, and at commit
 10694cc in 48 minutes with no other heavy job on the machine.
@@ -343,8 +373,15 @@ whose code is that of 8b309f9, it passed 17 of 17 steps in 43 minutes
 priority; it was not timed alone at that commit.
 
 Open:
+- The layouts of releases 1.2 to 1.5 break the kit's rule M6.AUX.3 at the
+  68 supply via stacks over the banks whose V5 and V6 pads cross, 272
+  markers in each GDS measured (`signoff/pending`, `runs/landing_1.rst`).
+  Release 1.6, which adds the landings, has not been built or signed off,
+  and its script has run only on the grid database and on the final layout
+  of 1.2.
 - The DRC deck of the sign-off command examines 52 of the die's 260
-  windows; the others were not checked.
+  windows. Over the whole die only the deck's bend rules of M4 to M7 run
+  (`make bends`); the other rules were not checked outside the windows.
 - Releases 1.4 and 1.5 have had no whole `make signoff` from a clean
   checkout. Make rebuilt the layouts of 1.2, 1.3 and 1.4 from an empty build
   folder in 3 h 18 min, each with its recorded digest, and built 1.5 on
@@ -359,9 +396,10 @@ Open:
   above the 608 of the whole edit, and the effect of the padding and of
   the shared leaves on that figure was not measured apart.
 - CI runs the bench, mutants and coverage of 1.5's RTL and the lock,
-  design and bench checks of 1.3's, but no layout of 1.3, 1.4 or 1.5. It
-  took 48 minutes at 10694cc, over its 20-minute aim, most of it in the
-  Verilator builds of the benches, each compiled on its own.
+  design and bench checks of 1.3's, but no layout of 1.3, 1.4, 1.5 or 1.6.
+  It took 48 minutes at 10694cc and 51 at d09f475 (beside a layout build),
+  over its 20-minute aim, most of it in the Verilator builds of the
+  benches, each compiled on its own.
 - The picture at the top shows the placement of 1.4 with the spares
   highlighted and without the wires. The routed picture of 1.5 around its
   edit is `runs/fix.png`, and that of 1.3 with its ECO cells marked is
@@ -518,8 +556,9 @@ its outline, pins and supply pins are the same. The known limits of release
 | `eco/` | release 1.3: patches of the RTL, bench, cases and model, the ECO's edit and hold scripts, its make rules and checks, the path report and the marked picture |
 | `spare/` | release 1.4: the spare edit and hold scripts, make rules, the recorded digests of 1.2 and 1.3, the selection and metal-edit scripts of a later fix, the trial's fix, the count of rerouted nets and the picture |
 | `fix/` | release 1.5: patches of the RTL, bench and cases, its design files, the edit and hold scripts on 1.4's layout, the recorded digests of 1.2 to 1.4, its make rules and checks |
+| `landing/` | release 1.6: the M6 landing script on 1.5's layout, its make rules and the recorded digests of 1.2 to 1.5 |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
-| `signoff/` | sign-off configurations of release 1.2 (`peel_cfo.toml`), of the ECO of 1.3 (`peel_cfo_eco.toml`) of the spares of 1.4 (`peel_cfo_spares.toml`) and of the fix of 1.5 (`peel_cfo_fix.toml`), each with one variant per grade, of the metal-only trial on 1.4 (`peel_cfo_spares_trial.toml`), locked limits and open items |
+| `signoff/` | sign-off configurations of release 1.2 (`peel_cfo.toml`), of the ECO of 1.3 (`peel_cfo_eco.toml`) of the spares of 1.4 (`peel_cfo_spares.toml`) of the fix of 1.5 (`peel_cfo_fix.toml`, with the design part in `fix_design.toml`) and of the landings of 1.6 (`peel_cfo_landing.toml`), each with one variant per grade, of the metal-only trial on 1.4 (`peel_cfo_spares_trial.toml`), locked limits and open items |
 | `runs/` | run table, run records, layout picture and report excerpts |
 | `design.json`, `design_1v1.json` | design files of grades 1v0 and 1v1, equal but for `core_clk`'s period (those of the ECO are `eco/design_1v0.json` and `eco/design_1v1.json`) |
 
@@ -532,14 +571,17 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Only `signoff run
 signoff/peel_cfo.toml -D grade=GRADE` (release 1.2), `signoff run
 signoff/peel_cfo_eco.toml -D grade=GRADE` (release 1.3), `signoff run
 signoff/peel_cfo_spares.toml -D grade=GRADE` (release 1.4) or `signoff run
-signoff/peel_cfo_fix.toml -D grade=GRADE` (release 1.5) ending in SIGNOFF
-PASS means signed off.
+signoff/peel_cfo_fix.toml -D grade=GRADE` (release 1.5) or `signoff run
+signoff/peel_cfo_landing.toml -D grade=GRADE` (release 1.6) ending in
+SIGNOFF PASS means signed off.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: sign-off checks `lock,design,bench` of both grades of releases 1.2, 1.3 and 1.5, mutants and coverage of 1.5, the model checks of 1.2, 1.3 and 1.5, the four-state, latency, clock-gate and reset-edge benches, the clamp check and the command check on the RTL of 1.5, the flow through placement, `signoff run --early` of both grades on the placed database, and the floorplan and scan check |
+| `make test` | the test command of CI: sign-off checks `lock,design,bench` of both grades of releases 1.2, 1.3 and 1.5, mutants and coverage of 1.5, the model checks of 1.2, 1.3 and 1.5, the four-state, latency, clock-gate and reset-edge benches, the clamp check and the command check on the RTL of 1.5, the flow through placement, `signoff run --early` of both grades on the placed database, the floorplan and scan check, and the bend check's self-test |
+| `make bends`, `eco_bends`, `spare_bends`, `fix_bends`, `landing_bends` | the kit's bend rules of M4 to M7 (M6.AUX.3 and its kin) over the whole final GDS of 1.2, 1.3, 1.4, 1.5 or 1.6 |
+| `make landing_layout`, `make landing_signoff` | release 1.6: the M6 landings on the final database of 1.5 into `build/landing/flow/`, and its sign-off and layout checks |
 | `make model` | the model's check against the committed cases |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make route` | clock tree (with the scan chains stitched again) and routing after placement |
