@@ -108,3 +108,26 @@ shapes of VDD and VSS alone and no signal wire moved, so these are the two
 supply nets, and the goal of 1.6 is now exactly 2.
 The other two goal items that failed, the bench's cycle count and the die
 area, come from checks that ``--only`` left out.
+
+Rebuild of 1.2 to 1.5
+---------------------
+
+Make rebuilt the chain from an empty build folder at eight threads (``make
+fix_layout GRADE=1v1``), each final database with its recorded digest, and
+the bend check ran on each final GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Final database
+     - Built
+     - ``make bends`` and kin
+   * - 1.2
+     - ``bc70970b...f236`` as recorded
+     - 85 min from the grid stage
+     - 272 markers of M6.AUX.3, none on M4, M5 or M7
+   * - 1.3
+     - ``8db53b4e...9aa1`` as recorded
+     - 61 min
+     - 272 markers of M6.AUX.3, none on M4, M5 or M7
