@@ -131,3 +131,7 @@ the bend check ran on each final GDS:
      - ``8db53b4e...9aa1`` as recorded
      - 61 min
      - 272 markers of M6.AUX.3, none on M4, M5 or M7
+   * - 1.4
+     - ``be6b9449...6e38`` as recorded
+     - 31 min
+     - 272 markers of M6.AUX.3, none on M4, M5 or M7

@@ -251,7 +251,7 @@ give one figure for both grades of a release.
 | Handshake ports around each reset | the interface's edges | not checked | 17 of 17 cases | same RTL | 17 of 17 cases | same RTL | 17 of 17 cases (patched RTL) | same RTL | 1.3's RTL | same RTL | 17 of 17 cases (RTL of 1.5) | same RTL |
 | Ports against 1.1 | every port in every cycle | | | | 24 of 24 bench runs equal | same RTL | against 1.2: 24 of 24 runs, every difference explained | same RTL | 1.3's RTL | same RTL | against 1.2: 24 of 24 runs, every difference explained | same RTL |
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 |
-| M4 to M7 bends over the whole die (`make bends`) | none | not checked | not checked | same layout | 272 on M6, at 68 stacks | same layout | 272 on M6, at 68 stacks | same layout | not measured | same layout | not measured | same layout |
+| M4 to M7 bends over the whole die (`make bends`) | none | not checked | not checked | same layout | 272 on M6, at 68 stacks | same layout | 272 on M6, at 68 stacks | same layout | 272 on M6, at 68 stacks | same layout | not measured | same layout |
 | Supply pins and LEF | unchanged | | 418 of 418 LEF pins equal to 1.0's | same layout | LEF equal to 1.1's, shape for shape | same layout | LEF equal to 1.2's, shape for shape | same layout | LEF equal to 1.3's, shape for shape | same layout | LEF equal to 1.4's, shape for shape | same layout |
 
 Insertion and skew come from `make check_clock`, the Vt share from
