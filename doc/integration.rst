@@ -30,9 +30,9 @@ the pads of the V5 and V6 cuts cross. Each stack gives four markers, 272 in
 all (``make bends`` on the rebuilt layout of 1.2). Release 1.6 adds one M6
 rectangle of 0.054 x 0.522 um over both pads of each of these stacks, on its
 supply net, as a metal-only ECO on the final layout of 1.5. No cell, pin,
-signal wire or via changes. Release 1.6 has not yet been built from 1.5 or
-signed off, so its views have not been written or compared with 1.5's
-(``runs/landing_1.rst``).
+signal wire or via changes. The layout of 1.6 passes the bend check, but it
+has not been signed off, and its views have not been written or compared
+with 1.5's (``runs/landing_1.rst``).
 
 Release 1.5
 -----------

@@ -135,3 +135,16 @@ the bend check ran on each final GDS:
      - ``be6b9449...6e38`` as recorded
      - 31 min
      - 272 markers of M6.AUX.3, none on M4, M5 or M7
+   * - 1.5
+     - ``90cc643b...0a9e`` as recorded
+     - 33 min
+     - 272 markers of M6.AUX.3, none on M4, M5 or M7
+   * - 1.6
+     - ``4fdb3194...b7b6``
+     - 4 min (``make landing_layout``)
+     - none
+
+The landing stage on 1.5 added 68 rectangles, all on M6, and the finish
+stage's report read a worst setup slack of +8.7 ps and hold of +12.4 ps,
+as 1.5's. Release 1.6 has had no sign-off run, no project checks but the
+bend check, and no views.

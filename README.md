@@ -23,7 +23,8 @@ capture, and puts the synchronizer flops back on LVT, as an ECO on the
 layout of 1.4 that uses its spares. Release 1.6 adds an M6 landing at each
 of the 68 supply via stacks over the banks whose pads cross, which the
 kit's rule M6.AUX.3 forbids in the layouts of 1.2 to 1.5, as a metal-only
-ECO on the layout of 1.5. It has not yet been built or signed off.
+ECO on the layout of 1.5. Its layout passes the bend check, and it has not
+yet been signed off.
 
 ![Placement of release 1.4, with the 49 clusters of spare cells highlighted](runs/spares.png)
 
@@ -55,9 +56,10 @@ the fix is a script on the final database of 1.5 (`landing/1_landings.tcl`,
 netlist, placement, pins, outline and clock tree against 1.5 and allows no
 cell or net change. On the grid database of 1.2 the script added 68
 rectangles of 0.054 x 0.522 um, all on M6, and the bend check then passed
-(`runs/landing_1.rst`). Release 1.6 has not been built, because the rebuild
-of 1.2 to 1.5 from an empty build folder had not reached 1.5 when it was
-stopped, and it has no sign-off run.
+(`runs/landing_1.rst`). Make rebuilt 1.2 to 1.5 from an empty build folder,
+each with its recorded digest, and built 1.6 on 1.5: 68 landings added, and
+no bend marker on M4 to M7 over the whole die. Release 1.6 has no sign-off
+run and no views yet.
 
 Release 1.5 changes the sequencer through `fix/rtl.patch`, applied after
 1.3's patches: the configuration registers load in the cycle that accepts a
@@ -251,7 +253,7 @@ give one figure for both grades of a release.
 | Handshake ports around each reset | the interface's edges | not checked | 17 of 17 cases | same RTL | 17 of 17 cases | same RTL | 17 of 17 cases (patched RTL) | same RTL | 1.3's RTL | same RTL | 17 of 17 cases (RTL of 1.5) | same RTL |
 | Ports against 1.1 | every port in every cycle | | | | 24 of 24 bench runs equal | same RTL | against 1.2: 24 of 24 runs, every difference explained | same RTL | 1.3's RTL | same RTL | against 1.2: 24 of 24 runs, every difference explained | same RTL |
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 |
-| M4 to M7 bends over the whole die (`make bends`) | none | not checked | not checked | same layout | 272 on M6, at 68 stacks | same layout | 272 on M6, at 68 stacks | same layout | 272 on M6, at 68 stacks | same layout | not measured | same layout |
+| M4 to M7 bends over the whole die (`make bends`) | none | not checked | not checked | same layout | 272 on M6, at 68 stacks | same layout | 272 on M6, at 68 stacks | same layout | 272 on M6, at 68 stacks | same layout | 272 on M6, at 68 stacks (1.6: 0) | same layout |
 | Supply pins and LEF | unchanged | | 418 of 418 LEF pins equal to 1.0's | same layout | LEF equal to 1.1's, shape for shape | same layout | LEF equal to 1.2's, shape for shape | same layout | LEF equal to 1.3's, shape for shape | same layout | LEF equal to 1.4's, shape for shape | same layout |
 
 Insertion and skew come from `make check_clock`, the Vt share from
@@ -378,9 +380,9 @@ Open:
 - The layouts of releases 1.2 to 1.5 break the kit's rule M6.AUX.3 at the
   68 supply via stacks over the banks whose V5 and V6 pads cross, 272
   markers in each GDS measured (`signoff/pending`, `runs/landing_1.rst`).
-  Release 1.6, which adds the landings, has not been built or signed off,
-  and its script has run only on the grid database and on the final layout
-  of 1.2.
+  Release 1.6, which adds the landings, is built and passes the bend
+  check, but has had no sign-off run, no project checks but the bend check,
+  and no views.
 - The DRC deck of the sign-off command examines 52 of the die's 260
   windows. Over the whole die only the deck's bend rules of M4 to M7 run
   (`make bends`); the other rules were not checked outside the windows.
