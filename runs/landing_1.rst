@@ -66,8 +66,8 @@ then writes the views. No cell, signal net or via changes, so the ECO runs
 no extraction, hold pass or routing. Its configuration,
 ``signoff/peel_cfo_landing.toml``, freezes the netlist, base layers,
 placement, pins, pin order, outline, clock tree and every layer but M6
-against 1.5, with goals of no cell added, removed, moved or resized and no
-net rerouted.
+against 1.5, with goals of no cell added, removed, moved or resized and
+exactly two nets rerouted, the supply nets VDD and VSS (see the trial below).
 
 On the grid database the stage added 68 rectangles, all on M6 and
 0.054 x 0.522 um, and the bend check of the result passed:

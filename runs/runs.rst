@@ -559,6 +559,33 @@ stage. DRC is the detailed router's count at the end of routing.
      - 0
      - 8,687 cells, 23,830 core
      - ``fix_2.rst``
+   * - landing-trial-1
+     - the landing stage of 1.6 on the rebuilt final database of 1.2, then the finish stage; 68 landings, bend check passed; frozen table, routing, DRC and LVS passed with a configuration kept outside the repository at 1v0, the goal of no rerouted net failed at 2 (VDD and VSS); not released
+     - +102.3 (1v0, finish report)
+     - 0
+     - +12.4 (finish report)
+     - 0
+     - 0
+     - 8,475 cells, 23,830 core
+     - ``landing_1.rst``
+   * - rebuild-chain-2
+     - make's rebuild of 1.2, 1.3, 1.4 and 1.5 from an empty build folder (``make fix_layout GRADE=1v1``), each final database with its recorded digest; the bend check finds 272 markers on M6 in each final GDS; 1.5's is the layout of fix-1v1-1 byte for byte, whose figures these are
+     - +27.1 (1v1)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 8,687 cells, 23,830 core
+     - ``landing_1.rst``
+   * - landing-1, landing-1v1-1, landing-1v0-1, release-landing-1v1-1, release-landing-1v0-1
+     - the landings of 1.6 on the rebuilt 1.5: 68 M6 rectangles on VDD and VSS, no cell or signal wire changed, bend check passed over the whole die; SIGNOFF PASS with 29 checks at both grades, every figure of the record equal to 1.5's; release runs SIGNOFF PASS with 30 checks, nothing open
+     - +27.1 (1v1), +117.5 (1v0)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 8,687 cells, 23,830 core
+     - ``landing_1.rst``
 
 place-3, cts-2 and route-3 ran the flow of commit 704145e. The earlier runs
 used the working flow of the same afternoon. place-4 to eco-3 ran the flow
@@ -587,3 +614,7 @@ Release 1.5 signs them off by fix-1v1-1, fix-1v0-1, release-fix-1v1-1 and
 release-fix-1v0-1 (flow of ad50b9d); rebuild-chain-1 and fix-edit-1 ran at
 eight threads, and the two grades' sign-off runs side by side at seven
 threads each.
+Release 1.6 signs them off by landing-1v1-1, landing-1v0-1,
+release-landing-1v1-1 and release-landing-1v0-1 (flow of 190d74d);
+rebuild-chain-2 and landing-1 ran at eight threads, and the two grades'
+sign-off runs side by side at seven threads each.
