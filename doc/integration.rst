@@ -12,7 +12,8 @@ the figures below come from the layout of release 1.2 (sign-off runs 1v1-8
 and 1v0-8, views written by each run's ``make signoff``) unless another run
 is named. Release 1.3, below, keeps that layout with 18 cells added,
 release 1.4 keeps 1.3's with 1,568 spare cells added, and release 1.5 keeps
-1.4's with three spares connected and 16 flops swapped in place.
+1.4's with three spares connected and 16 flops swapped in place, and
+release 1.6 keeps 1.5's with 68 rectangles of M6 added to the supply nets.
 
 The outline, the signal pins and the supply pins are those of release 1.0.
 The LEF of release 1.2 equals the LEF of release 1.1 (sign-off run 1v1-7)
@@ -30,9 +31,17 @@ the pads of the V5 and V6 cuts cross. Each stack gives four markers, 272 in
 all (``make bends`` on the rebuilt layout of 1.2). Release 1.6 adds one M6
 rectangle of 0.054 x 0.522 um over both pads of each of these stacks, on its
 supply net, as a metal-only ECO on the final layout of 1.5. No cell, pin,
-signal wire or via changes. The layout of 1.6 passes the bend check, but it
-has not been signed off, and its views have not been written or compared
-with 1.5's (``runs/landing_1.rst``).
+signal wire or via changes. Release 1.6 is signed off at both grades
+(sign-off runs landing-1v1-1 and landing-1v0-1), with every recorded figure
+equal to 1.5's, and its layout has no bend marker on M4 to M7 over the whole
+die (``runs/landing_1.rst``).
+
+``make landing_views GRADE=1v1`` writes its views into
+``build/views/landing_1v1/``, and ``make landing_check_views`` holds them to
+the layout and to flat timing. Against 1.5's views of the same grade, the
+LEF, netlist, SDC files and scan chain list are equal byte for byte, each
+Liberty view differs in its comment line alone and the SPEF in its date line
+alone. A chip that holds 1.5 takes 1.6 with the new GDS and nothing else.
 
 Release 1.5
 -----------

@@ -96,3 +96,10 @@ landing_vt_mix: $(LANDING_DB)
 
 landing_sync_flavour: $(LANDING_DB)
 	DATABASE=$(LANDING_DB) $(OPENROAD) scripts/check_sync_flavour.tcl
+
+# One supply via stack of 1.5 and of 1.6 side by side: the stack of the M6
+# marker at (2.437, 17.710) um in 1.5: make landing_picture [IMAGE=...]
+.PHONY: landing_picture
+landing_picture: $(LANDING_DB)
+	$(PYTHON_EXE) landing/picture.py $(FIX_FLOW)/7_finish.gds $(LANDING_FLOW)/7_finish.gds 2.460 17.960 \
+	  $(or $(IMAGE),runs/landing.png)

@@ -69,6 +69,15 @@ placement, pins, pin order, outline, clock tree and every layer but M6
 against 1.5, with goals of no cell added, removed, moved or resized and
 exactly two nets rerouted, the supply nets VDD and VSS (see the trial below).
 
+.. figure:: landing.png
+
+   The supply via stack at (2.46, 17.96) um in the final GDS of 1.5 (left)
+   and of 1.6 (right), written by ``make landing_picture``
+   (``landing/picture.py``): the merged M6 outline in white over the V5
+   cuts and the M5 and M7 straps. In 1.5 the V5 and V6 pads step at four
+   inner corners, one of them the marker at (2.437, 17.710) um; in 1.6
+   one rectangle covers both.
+
 On the grid database the stage added 68 rectangles, all on M6 and
 0.054 x 0.522 um, and the bend check of the result passed:
 
@@ -146,5 +155,122 @@ the bend check ran on each final GDS:
 
 The landing stage on 1.5 added 68 rectangles, all on M6, and the finish
 stage's report read a worst setup slack of +8.7 ps and hold of +12.4 ps,
-as 1.5's. Release 1.6 has had no sign-off run, no project checks but the
-bend check, and no views.
+as 1.5's.
+
+Sign-off
+--------
+
+Each grade had its own ``signoff run signoff/peel_cfo_landing.toml -D
+grade=... --record`` on the layout above (flow of commit 190d74d), both
+side by side at seven threads each. The rows ``peel_cfo_landing-1v1`` and
+``peel_cfo_landing-1v0`` of ``signoff.csv`` come from them, and each of
+their 16 figures equals the row of 1.5 (``peel_cfo_fix-1v1`` and
+``peel_cfo_fix-1v0``) to the digits written.
+
+.. code-block:: text
+
+   PASS  frozen       26 of 26 items passed, 248 s       (netlist, base layers, ports, placement, pins, pin order, outline,
+                                                         clock tree, and the layers M1-M5, M7-M9, V0-V9: 0 changes each)
+   PASS  equiv        6 of 6 items passed, 175 s         (9929 of 9929 registers' next states proved equal)
+   PASS  drc          3 of 3 items passed, 1226 s        (ran 258 rules; 0 violations; 52 of the die's 260 windows)
+   PASS  goals        9 of 9 items passed, 0 s           (cells_added 0, removed 0, moved 0, resized 0, nets_rerouted 2)
+   SIGNOFF PASS peel_cfo_landing-1v1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS peel_cfo_landing-1v0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+At 1v0 the goals have 8 items: the period is a goal of grade 1v1 alone,
+since 1v0's period is the locked limit itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.5 (fix-1v1-1, fix-1v0-1)
+     - 1.6 (landing-1v1-1, landing-1v0-1)
+   * - Setup, 1v1 / 1v0
+     - +27.1 / +117.5 ps
+     - +27.1 / +117.5 ps
+   * - Hold, both grades
+     - +8.1 ps
+     - +8.1 ps
+   * - Power, 1v1 / 1v0
+     - 71.6 / 66.8 mW
+     - 71.6 / 66.8 mW
+   * - Standard-cell power, 1v1 / 1v0
+     - 30.552 / 27.742 mW
+     - 30.552 / 27.742 mW
+   * - Static IR drop at 1v1, VSS / VDD
+     - 1.43 / 1.41%
+     - 1.43 / 1.41%
+   * - Static IR drop at 1v0, VSS / VDD
+     - 1.35 / 1.33%
+     - 1.35 / 1.33%
+   * - ``core_clk`` insertion, SS / TT / FF
+     - 330.4 / 256.8 / 217.6 ps
+     - 330.4 / 256.8 / 217.6 ps
+   * - ``core_clk`` skew, SS / TT / FF
+     - 59.1 / 42.5 / 36.7 ps
+     - 59.1 / 42.5 / 36.7 ps
+   * - Wire length
+     - 247,340 um
+     - 247,340 um
+
+The landings add metal to VDD and VSS over vias that already joined the
+straps, so no resistance of the supply path changes, and the drop is the
+same to the reported digits.
+
+Project checks
+--------------
+
+``make landing_signoff`` runs these after the sign-off command; here they
+ran one by one on the same layout (``make landing_... GRADE=...``):
+
+.. code-block:: text
+
+   check_power: PASS grade 1v1: standard-cell power 30.5522 mW, 1.2094 mW under the limit
+   check_power: PASS grade 1v0: standard-cell power 27.7419 mW, 1.0791 mW under the limit
+   check_floorplan: PASS                    (196 spare flops listed off the chains, 4524 sliced registers on their sites)
+   check_bends: PASS 0 markers of 4 rules over the whole layout (199.584 x 126.360 um)
+   scan shift: PASS                         (8 chains, every bit right)
+   check_vt_mix: PASS                       cells 59236: LVT 49066, SLVT 63 (0.1%), RVT 10107
+   check_sync_flavour: PASS 16 synchronizer flops LVT and dont_touch
+   core_clk at SS: 9630 sinks with 8 SRAM, insertion 330.4 ps against 350, skew 59.1 ps against 80: PASS
+   core_clk at TT: 9630 sinks with 8 SRAM, insertion 256.8 ps against 350, skew 42.5 ps against 80: PASS
+   core_clk at FF: 9630 sinks with 8 SRAM, insertion 217.6 ps against 350, skew 36.7 ps against 80: PASS
+   check_views: PASS                        (each grade: LEF pins, GDS pins and labels, SDC of both modes, Liberty
+                                            against flat timing: 120 of 120 arcs compared, 0 beyond 2.0 ps)
+   compare_lef: PASS, equal shape for shape (each grade: 1.5's LEF of 418 pins and 545 shapes against 1.6's)
+
+The views of each grade (``make landing_views``) were compared with 1.5's
+(``make fix_views``), file by file: the LEF, netlist, SDC files, scan chain
+list and slice files are equal byte for byte; each Liberty view differs in
+its comment line alone, which names the database that it was written from,
+and the SPEF in its date line alone. The GDS differs by the 68 landings.
+A chip that holds 1.5 takes 1.6 with the new GDS and nothing else.
+
+Release runs
+------------
+
+After the rows were written, each grade's ``signoff run
+signoff/peel_cfo_landing.toml -D grade=... --release`` ran on the same
+layout, both side by side. Both passed with nothing open, each of the 16
+figures measured equal to its recorded value:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS peel_cfo_landing-1v1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS peel_cfo_landing-1v0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Not checked
+-----------
+
+- No whole ``make signoff`` of 1.6 from a clean checkout. The layouts of
+  1.2 to 1.5 were rebuilt from an empty build folder with their recorded
+  digests, but their own sign-off runs and project checks did not run on
+  that rebuild; their bytes equal those that those runs signed off.
+- The layouts of 1.2 to 1.5 keep the 272 markers (``signoff/pending``);
+  they are frozen releases and are not changed.
+- Outside the windows that the sign-off command drew, only the deck's bend
+  rules of M4 to M7 ran over the whole die; the deck's other rules were not
+  run there.
+

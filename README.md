@@ -21,10 +21,11 @@ metal layers alone. Release 1.5 runs a START that arrives as a run ends on
 its own configuration, shows a capture flag in STATUS in every cycle of a
 capture, and puts the synchronizer flops back on LVT, as an ECO on the
 layout of 1.4 that uses its spares. Release 1.6 adds an M6 landing at each
-of the 68 supply via stacks over the banks whose pads cross, which the
-kit's rule M6.AUX.3 forbids in the layouts of 1.2 to 1.5, as a metal-only
-ECO on the layout of 1.5. Its layout passes the bend check, and it has not
-yet been signed off.
+of the 68 supply via stacks over the banks whose V5 and V6 pads cross and
+break the kit's rule M6.AUX.3 in the layouts of 1.2 to 1.5, as a
+metal-only ECO on the layout of 1.5. It keeps every figure of 1.5, passes the bend
+check over the whole die, and is signed off at both grades (sign-off runs
+landing-1v1-1 and landing-1v0-1).
 
 ![Placement of release 1.4, with the 49 clusters of spare cells highlighted](runs/spares.png)
 
@@ -38,7 +39,7 @@ yet been signed off.
 | 1.3 | adf0a32 | runs eco-1v1-1, eco-1v0-1 | `runs/signoff_6.rst` |
 | 1.4 | 87864c3 | runs spares-1v1-1, spares-1v0-1 | `runs/spares_2.rst` |
 | 1.5 | ad50b9d | runs fix-1v1-1, fix-1v0-1 | `runs/fix_2.rst` |
-| 1.6 | landing stage of 4ce4596 | not signed off | `runs/landing_1.rst` |
+| 1.6 | 190d74d | runs landing-1v1-1, landing-1v0-1 | `runs/landing_1.rst` |
 
 Release 1.6 keeps every cell, signal wire and via of 1.5 and adds supply
 metal on M6 alone. The grid stage of 1.2 (`flow/sram_straps.tcl`) stands
@@ -58,8 +59,18 @@ cell or net change. On the grid database of 1.2 the script added 68
 rectangles of 0.054 x 0.522 um, all on M6, and the bend check then passed
 (`runs/landing_1.rst`). Make rebuilt 1.2 to 1.5 from an empty build folder,
 each with its recorded digest, and built 1.6 on 1.5: 68 landings added, and
-no bend marker on M4 to M7 over the whole die. Release 1.6 has no sign-off
-run and no views yet.
+no bend marker on M4 to M7 over the whole die. Sign-off runs landing-1v1-1
+and landing-1v0-1 passed with 29 checks each, the frozen table and goals
+included (no cell added, removed, moved or resized; two nets rerouted, VDD
+and VSS), and their 16 recorded figures equal 1.5's at each grade; the
+release runs passed with 30 checks and nothing open, every project
+check of the layout passes, and its views are 1.5's but for the GDS
+(`runs/landing_1.rst`). Its flow is commit
+190d74d, and its records are in the commits up to the one that last
+changed this paragraph. No whole `make signoff` from a clean checkout has
+run for 1.6.
+
+![The supply via stack at (2.46, 17.96) um in the final GDS of 1.5 (left) and 1.6 (right): M6 outline in white over the V5 cuts; in 1.5 the two pads step at four inner corners, in 1.6 one rectangle covers both (`make landing_picture`)](runs/landing.png)
 
 Release 1.5 changes the sequencer through `fix/rtl.patch`, applied after
 1.3's patches: the configuration registers load in the cycle that accepts a
@@ -219,7 +230,9 @@ built for the other one.
 
 ## Targets and results
 
-Figures of release 1.5 come from the sign-off runs fix-1v1-1 and fix-1v0-1
+Figures of release 1.6 come from the sign-off runs landing-1v1-1 and
+landing-1v0-1 (flow of commit 190d74d, `runs/landing_1.rst`), those of
+release 1.5 from the sign-off runs fix-1v1-1 and fix-1v0-1
 (flow of commit ad50b9d, `runs/fix_2.rst`), those of release 1.4 from the sign-off runs spares-1v1-1 and
 spares-1v0-1 (flow of commit 87864c3, `runs/spares_2.rst`), those of
 release 1.3 from the ECO's sign-off runs eco-1v1-1 and
@@ -231,30 +244,30 @@ those of release 1.0 from run 6 (flow of d149de6, `runs/signoff_3.rst`).
 Checks on the layout alone (clock tree, scan, slices, floorplan, Vt mix)
 give one figure for both grades of a release.
 
-| Target | Limit | 1.0 (run 6) | 1.1, 1v0 (run 1v0-7) | 1.1, 1v1 (run 1v1-7) | 1.2, 1v0 (run 1v0-8) | 1.2, 1v1 (run 1v1-8) | 1.3, 1v0 (run eco-1v0-1) | 1.3, 1v1 (run eco-1v1-1) | 1.4, 1v0 (run spares-1v0-1) | 1.4, 1v1 (run spares-1v1-1) | 1.5, 1v0 (run fix-1v0-1) | 1.5, 1v1 (run fix-1v1-1) |
-|---|---|---|---|---|---|---|---|---| --- | --- | --- | --- |
-| `core_clk` period | 904.2 ps (1v0), 813.8 ps (1v1) | 904.2 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps |
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 27 checks | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
-| Release run | SIGNOFF PASS, nothing open | | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks |
-| Setup, every mode and corner | WNS >= 0 | +63.8 ps | +113.1 ps | +22.7 ps | +118.3 ps | +27.9 ps | +118.2 ps | +27.8 ps | +118.1 ps | +27.7 ps | +117.5 ps | +27.1 ps |
-| Hold, every mode and corner | WNS >= 0 | +5.3 ps | +5.9 ps | +5.9 ps | +8.0 ps | +8.0 ps | +7.9 ps | +7.9 ps | +8.3 ps | +8.3 ps | +8.1 ps | +8.1 ps |
-| Standard-cell power (workload, TT) | 1.2 to 1.4: <= 90% of 1.1 (28.82 mW at 1v0, 31.76 mW at 1v1) | | 32.02 mW | 35.29 mW | 27.56 mW | 30.35 mW | 27.56 mW | 30.35 mW | 27.74 mW | 30.55 mW | 27.74 mW | 30.55 mW |
-| Power (workload, TT) | | 70.8 mW | 71.1 mW | 76.3 mW | 66.6 mW | 71.4 mW | 66.6 mW | 71.4 mW | 66.8 mW | 71.6 mW | 66.8 mW | 71.6 mW |
-| Static IR drop | <= 2% per rail | VSS 1.89%, VDD 1.40% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% |
-| `core_clk` insertion, SS / TT / FF | <= 350 ps at every corner | 295.6 / 238.8 / 208.9 ps | 297.5 / 241.5 / 211.9 ps | same layout | 328.0 / 256.0 / 217.1 ps | same layout | 328.5 / 256.3 / 217.4 ps | same layout | 330.3 / 256.8 / 217.5 ps | same layout | 330.4 / 256.8 / 217.6 ps | same layout |
-| `core_clk` skew, SS / TT / FF | <= 80 ps at every corner | 64.0 / 50.8 / 43.6 ps | 49.0 / 46.2 / 45.4 ps | same layout | 57.2 / 42.0 / 36.3 ps | same layout | 57.6 / 42.3 / 36.6 ps | same layout | 59.1 / 42.6 / 36.8 ps | same layout | 59.1 / 42.5 / 36.7 ps | same layout |
-| Throughput | <= 576 cycles per candidate | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 |
-| Outline | die <= 25,220 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 |
-| Cells in the final layout | 100,000 ceiling | 56,579 (54,284 synthesized) | 56,940 (54,313 synthesized) | same layout | 57,650 (54,472 synthesized) | same layout | 57,668 (18 added by the ECO) | same layout | 59,236 (1,568 spares and ties) | same layout | 59,236 (3 spares taken, 16 flops swapped to LVT) | same layout |
-| SLVT share | <= 35% of cells | 1.0% (558) | 1.0% (575 of 56,940) | same layout | 0.1% (63 of 57,650; 9,923 RVT flops) | same layout | 0.1% (63 of 57,668) | same layout | 0.1% (63 of 59,236) | same layout | 0.1% (63 of 59,236; synchronizer stages LVT) | same layout |
-| Hold buffers | | 1,949 | 2,177 (2,109 after the tree, 49 at global route, 19 in the ECO stage) | same layout | 2,559 (2,363, 149, 47) | same layout | 2,562 (3 added by the ECO) | same layout | 2,562 (none added) | same layout | 2,562 (none added) | same layout |
-| Sliced registers on their sites | within 1 um | 4,524 of 4,524 | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout |
-| Scan chains | shift through every chain | 8 of 8 | 8 of 8 | same layout | 8 of 8 | same layout | 8 of 8 (chains 0, 2, 5 and 6 one flop longer) | same layout | 8 of 8 (1.3's chains; 196 spare flops off them) | same layout | 8 of 8 (1.3's chains) | same layout |
-| Handshake ports around each reset | the interface's edges | not checked | 17 of 17 cases | same RTL | 17 of 17 cases | same RTL | 17 of 17 cases (patched RTL) | same RTL | 1.3's RTL | same RTL | 17 of 17 cases (RTL of 1.5) | same RTL |
-| Ports against 1.1 | every port in every cycle | | | | 24 of 24 bench runs equal | same RTL | against 1.2: 24 of 24 runs, every difference explained | same RTL | 1.3's RTL | same RTL | against 1.2: 24 of 24 runs, every difference explained | same RTL |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 |
-| M4 to M7 bends over the whole die (`make bends`) | none | not checked | not checked | same layout | 272 on M6, at 68 stacks | same layout | 272 on M6, at 68 stacks | same layout | 272 on M6, at 68 stacks | same layout | 272 on M6, at 68 stacks (1.6: 0) | same layout |
-| Supply pins and LEF | unchanged | | 418 of 418 LEF pins equal to 1.0's | same layout | LEF equal to 1.1's, shape for shape | same layout | LEF equal to 1.2's, shape for shape | same layout | LEF equal to 1.3's, shape for shape | same layout | LEF equal to 1.4's, shape for shape | same layout |
+| Target | Limit | 1.0 (run 6) | 1.1, 1v0 (run 1v0-7) | 1.1, 1v1 (run 1v1-7) | 1.2, 1v0 (run 1v0-8) | 1.2, 1v1 (run 1v1-8) | 1.3, 1v0 (run eco-1v0-1) | 1.3, 1v1 (run eco-1v1-1) | 1.4, 1v0 (run spares-1v0-1) | 1.4, 1v1 (run spares-1v1-1) | 1.5, 1v0 (run fix-1v0-1) | 1.5, 1v1 (run fix-1v1-1) | 1.6, 1v0 (run landing-1v0-1) | 1.6, 1v1 (run landing-1v1-1) |
+|---|---|---|---|---|---|---|---|---| --- | --- | --- | --- | --- | --- |
+| `core_clk` period | 904.2 ps (1v0), 813.8 ps (1v1) | 904.2 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps | 904.2 ps | 813.8 ps |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 27 checks | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
+| Release run | SIGNOFF PASS, nothing open | | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks |
+| Setup, every mode and corner | WNS >= 0 | +63.8 ps | +113.1 ps | +22.7 ps | +118.3 ps | +27.9 ps | +118.2 ps | +27.8 ps | +118.1 ps | +27.7 ps | +117.5 ps | +27.1 ps | +117.5 ps | +27.1 ps |
+| Hold, every mode and corner | WNS >= 0 | +5.3 ps | +5.9 ps | +5.9 ps | +8.0 ps | +8.0 ps | +7.9 ps | +7.9 ps | +8.3 ps | +8.3 ps | +8.1 ps | +8.1 ps | +8.1 ps | +8.1 ps |
+| Standard-cell power (workload, TT) | 1.2 to 1.4: <= 90% of 1.1 (28.82 mW at 1v0, 31.76 mW at 1v1) | | 32.02 mW | 35.29 mW | 27.56 mW | 30.35 mW | 27.56 mW | 30.35 mW | 27.74 mW | 30.55 mW | 27.74 mW | 30.55 mW | 27.74 mW | 30.55 mW |
+| Power (workload, TT) | | 70.8 mW | 71.1 mW | 76.3 mW | 66.6 mW | 71.4 mW | 66.6 mW | 71.4 mW | 66.8 mW | 71.6 mW | 66.8 mW | 71.6 mW | 66.8 mW | 71.6 mW |
+| Static IR drop | <= 2% per rail | VSS 1.89%, VDD 1.40% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% | VSS 1.35%, VDD 1.33% | VSS 1.43%, VDD 1.41% |
+| `core_clk` insertion, SS / TT / FF | <= 350 ps at every corner | 295.6 / 238.8 / 208.9 ps | 297.5 / 241.5 / 211.9 ps | same layout | 328.0 / 256.0 / 217.1 ps | same layout | 328.5 / 256.3 / 217.4 ps | same layout | 330.3 / 256.8 / 217.5 ps | same layout | 330.4 / 256.8 / 217.6 ps | same layout | 330.4 / 256.8 / 217.6 ps | same layout |
+| `core_clk` skew, SS / TT / FF | <= 80 ps at every corner | 64.0 / 50.8 / 43.6 ps | 49.0 / 46.2 / 45.4 ps | same layout | 57.2 / 42.0 / 36.3 ps | same layout | 57.6 / 42.3 / 36.6 ps | same layout | 59.1 / 42.6 / 36.8 ps | same layout | 59.1 / 42.5 / 36.7 ps | same layout | 59.1 / 42.5 / 36.7 ps | same layout |
+| Throughput | <= 576 cycles per candidate | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 | 550.48 |
+| Outline | die <= 25,220 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 | 25,219.4 um2 |
+| Cells in the final layout | 100,000 ceiling | 56,579 (54,284 synthesized) | 56,940 (54,313 synthesized) | same layout | 57,650 (54,472 synthesized) | same layout | 57,668 (18 added by the ECO) | same layout | 59,236 (1,568 spares and ties) | same layout | 59,236 (3 spares taken, 16 flops swapped to LVT) | same layout | 59,236 (none added; 68 M6 landings on the supply nets) | same layout |
+| SLVT share | <= 35% of cells | 1.0% (558) | 1.0% (575 of 56,940) | same layout | 0.1% (63 of 57,650; 9,923 RVT flops) | same layout | 0.1% (63 of 57,668) | same layout | 0.1% (63 of 59,236) | same layout | 0.1% (63 of 59,236; synchronizer stages LVT) | same layout | 0.1% (63 of 59,236) | same layout |
+| Hold buffers | | 1,949 | 2,177 (2,109 after the tree, 49 at global route, 19 in the ECO stage) | same layout | 2,559 (2,363, 149, 47) | same layout | 2,562 (3 added by the ECO) | same layout | 2,562 (none added) | same layout | 2,562 (none added) | same layout | 2,562 (none added) | same layout |
+| Sliced registers on their sites | within 1 um | 4,524 of 4,524 | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout | 4,524 of 4,524 | same layout |
+| Scan chains | shift through every chain | 8 of 8 | 8 of 8 | same layout | 8 of 8 | same layout | 8 of 8 (chains 0, 2, 5 and 6 one flop longer) | same layout | 8 of 8 (1.3's chains; 196 spare flops off them) | same layout | 8 of 8 (1.3's chains) | same layout | 8 of 8 (1.3's chains) | same layout |
+| Handshake ports around each reset | the interface's edges | not checked | 17 of 17 cases | same RTL | 17 of 17 cases | same RTL | 17 of 17 cases (patched RTL) | same RTL | 1.3's RTL | same RTL | 17 of 17 cases (RTL of 1.5) | same RTL | 1.5's RTL | same RTL |
+| Ports against 1.1 | every port in every cycle | | | | 24 of 24 bench runs equal | same RTL | against 1.2: 24 of 24 runs, every difference explained | same RTL | 1.3's RTL | same RTL | against 1.2: 24 of 24 runs, every difference explained | same RTL | 1.5's RTL | same RTL |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 20 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 | pass, 28 of 30, 19 of 20 |
+| M4 to M7 bends over the whole die (`make bends`) | none | not checked | not checked | same layout | 272 on M6, at 68 stacks | same layout | 272 on M6, at 68 stacks | same layout | 272 on M6, at 68 stacks | same layout | 272 on M6, at 68 stacks | same layout | none | same layout |
+| Supply pins and LEF | unchanged | | 418 of 418 LEF pins equal to 1.0's | same layout | LEF equal to 1.1's, shape for shape | same layout | LEF equal to 1.2's, shape for shape | same layout | LEF equal to 1.3's, shape for shape | same layout | LEF equal to 1.4's, shape for shape | same layout | LEF equal to 1.5's, shape for shape | same layout |
 
 Insertion and skew come from `make check_clock`, the Vt share from
 `make vt_mix`, sliced registers from `make check_slices`, the scan shift
@@ -360,6 +373,14 @@ bound command check, the port judge's rule for the capturing flag and the
 synchronizer flavour check were each seen to fail on a bad input
 (`runs/fix_1.rst`, `runs/fix_2.rst`). The layouts of 1.2, 1.3 and 1.4 were
 rebuilt for it from an empty build folder, each with its recorded digest.
+Release 1.6 is signed off at both grades as a metal-only ECO on 1.5's final
+database: 68 M6 landings on VDD and VSS, no cell added, removed, moved or
+resized, every layer but M6 and the netlist, placement, pins, outline and
+clock tree unchanged, every recorded figure equal to 1.5's, and no bend
+marker on M4 to M7 over the whole die (`runs/landing_1.rst`). The bend
+check was seen to fail on crossed pads, a width step and a deck without
+the rules (`make test_bends`), and finds the 272 markers in each layout of
+1.2 to 1.5.
 CI (`.ci/run` on a clean clone) passed 22 of 22 steps, the bend check's
 self-test among them, at commit d09f475 in 51 minutes (3,032 s) and at
 commit add14b2, which reads the design part of 1.5's configuration from its
@@ -380,9 +401,12 @@ Open:
 - The layouts of releases 1.2 to 1.5 break the kit's rule M6.AUX.3 at the
   68 supply via stacks over the banks whose V5 and V6 pads cross, 272
   markers in each GDS measured (`signoff/pending`, `runs/landing_1.rst`).
-  Release 1.6, which adds the landings, is built and passes the bend
-  check, but has had no sign-off run, no project checks but the bend check,
-  and no views.
+  They are frozen releases and keep the fault; release 1.6, which adds the
+  landings on 1.5's layout, is signed off and replaces 1.5 in a chip.
+- Release 1.6 has had no whole `make signoff` from a clean checkout: its
+  sign-off runs and project checks ran on layouts of 1.2 to 1.5 rebuilt
+  from an empty build folder with their recorded digests, whose own
+  sign-off runs did not run again (`runs/landing_1.rst`).
 - The DRC deck of the sign-off command examines 52 of the die's 260
   windows. Over the whole die only the deck's bend rules of M4 to M7 run
   (`make bends`); the other rules were not checked outside the windows.
@@ -406,8 +430,9 @@ Open:
   benches, each compiled on its own.
 - The picture at the top shows the placement of 1.4 with the spares
   highlighted and without the wires. The routed picture of 1.5 around its
-  edit is `runs/fix.png`, and that of 1.3 with its ECO cells marked is
-  `runs/routed_eco.png`.
+  edit is `runs/fix.png`, that of 1.3 with its ECO cells marked is
+  `runs/routed_eco.png`, and one supply via stack of 1.5 and 1.6 is
+  `runs/landing.png`.
 - The bench cannot reach the cycle after a CAPTURE is accepted with a
   status snapshot, since snapshots start two core edges after a ring edge
   and that cycle falls four after one, so `capture_flags` tests the end of
@@ -560,7 +585,7 @@ its outline, pins and supply pins are the same. The known limits of release
 | `eco/` | release 1.3: patches of the RTL, bench, cases and model, the ECO's edit and hold scripts, its make rules and checks, the path report and the marked picture |
 | `spare/` | release 1.4: the spare edit and hold scripts, make rules, the recorded digests of 1.2 and 1.3, the selection and metal-edit scripts of a later fix, the trial's fix, the count of rerouted nets and the picture |
 | `fix/` | release 1.5: patches of the RTL, bench and cases, its design files, the edit and hold scripts on 1.4's layout, the recorded digests of 1.2 to 1.4, its make rules and checks |
-| `landing/` | release 1.6: the M6 landing script on 1.5's layout, its make rules and the recorded digests of 1.2 to 1.5 |
+| `landing/` | release 1.6: the M6 landing script on 1.5's layout, its make rules, the recorded digests of 1.2 to 1.5 and the picture script of one stack |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configurations of release 1.2 (`peel_cfo.toml`), of the ECO of 1.3 (`peel_cfo_eco.toml`) of the spares of 1.4 (`peel_cfo_spares.toml`) of the fix of 1.5 (`peel_cfo_fix.toml`, with the design part in `fix_design.toml`) and of the landings of 1.6 (`peel_cfo_landing.toml`), each with one variant per grade, of the metal-only trial on 1.4 (`peel_cfo_spares_trial.toml`), locked limits and open items |
 | `runs/` | run table, run records, layout picture and report excerpts |
@@ -585,7 +610,7 @@ SIGNOFF PASS means signed off.
 |---|---|
 | `make test` | the test command of CI: sign-off checks `lock,design,bench` of both grades of releases 1.2, 1.3 and 1.5, mutants and coverage of 1.5, the model checks of 1.2, 1.3 and 1.5, the four-state, latency, clock-gate and reset-edge benches, the clamp check and the command check on the RTL of 1.5, the flow through placement, `signoff run --early` of both grades on the placed database, the floorplan and scan check, and the bend check's self-test |
 | `make bends`, `eco_bends`, `spare_bends`, `fix_bends`, `landing_bends` | the kit's bend rules of M4 to M7 (M6.AUX.3 and its kin) over the whole final GDS of 1.2, 1.3, 1.4, 1.5 or 1.6 |
-| `make landing_layout`, `make landing_signoff` | release 1.6: the M6 landings on the final database of 1.5 into `build/landing/flow/`, and its sign-off and layout checks |
+| `make landing_layout`, `make landing_signoff`, `make landing_views`, `make landing_picture` | release 1.6: the M6 landings on the final database of 1.5 into `build/landing/flow/`, its sign-off and layout checks, its views in `build/views/landing_GRADE/`, and `runs/landing.png` |
 | `make model` | the model's check against the committed cases |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make route` | clock tree (with the scan chains stitched again) and routing after placement |
