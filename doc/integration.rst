@@ -642,10 +642,13 @@ was made for another core. On a new outline:
 Not checked
 -----------
 
-- The DRC deck of the sign-off command examined 52 of the die's 260
-  windows in sign-off runs 1v1-8 and 1v0-8. Outside them, only the deck's
-  bend rules of M4 to M7 are run, over the whole die, by ``make bends``.
-  The other rules were not checked there.
+- The DRC deck of the sign-off command examines 52 of the die's 260
+  windows in a run. On the layout of release 1.6, sixteen draws (sign-off
+  run landing-1v1-1 and seeds 1 to 15 of its drc check) passed and read at
+  least 176 distinct windows. In the others, 84 or fewer, only the deck's
+  bend rules of M4 to M7 ran, over the whole die, by ``make bends``; the
+  other rules were not checked there. Releases 1.2 to 1.5 had one draw in
+  each sign-off run.
 - The SRAMs have no layout in the kit, so their cells in the GDS are empty,
   and their timing views are typical only. Figures that rest on them are
   estimates.

@@ -103,3 +103,19 @@ landing_sync_flavour: $(LANDING_DB)
 landing_picture: $(LANDING_DB)
 	$(PYTHON_EXE) landing/picture.py $(FIX_FLOW)/7_finish.gds $(LANDING_FLOW)/7_finish.gds 2.460 17.960 \
 	  $(or $(IMAGE),runs/landing.png)
+
+# The deck in other windows of 1.6's layout: fifteen more draws of the
+# sign-off command's drc check (make -j3 landing_drc_seeds GRADE=1v1, after
+# landing_signoff), then the distinct windows of those draws and of the
+# sign-off run's own
+LANDING_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+LANDING_SEED_RUNS = $(addprefix landing_drc_seed_,$(LANDING_SEEDS))
+.PHONY: landing_drc_seeds $(LANDING_SEED_RUNS)
+landing_drc_seeds: $(LANDING_SEED_RUNS)
+	$(PYTHON_EXE) landing/drc_windows.py build/signoff/$(LANDING_NAME) $(addprefix build/signoff/landing_drc_seed,$(LANDING_SEEDS))
+
+$(LANDING_SEED_RUNS): landing_drc_seed_%: $(LANDING_DB)
+	signoff run signoff/peel_cfo_landing.toml -D grade=$(GRADE) -j 5 --only drc --seed $* \
+	  --out build/signoff/landing_drc_seed$* > build/signoff/landing_drc_seed$*.log 2>&1 \
+	  || (tail -20 build/signoff/landing_drc_seed$*.log; false)
+	grep -q '^PASS  drc ' build/signoff/landing_drc_seed$*.log

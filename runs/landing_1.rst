@@ -261,6 +261,28 @@ figures measured equal to its recorded value:
    SIGNOFF PASS peel_cfo_landing-1v1: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS peel_cfo_landing-1v0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Other windows
+-------------
+
+The sign-off command's deck reads 52 of the die's 260 windows of 10 um in a
+run, and ``--seed`` draws others. On the layout of 1.6, fifteen more runs of
+``signoff run signoff/peel_cfo_landing.toml -D grade=1v1 --only drc --seed
+N`` (N = 1 to 15, each with its own ``--out``, three side by side at five or
+six threads; ``make -j3 landing_drc_seeds GRADE=1v1`` runs them at five)
+each passed the drc check: every wire and cell of the database
+in the GDS, the 258 rules run, 0 violations, and 24,149 to 27,685 markers
+in the rules that stock blocks also break, which the command does not
+judge. ``landing/drc_windows.py`` places each run's window cuts by the
+centre of their small shapes; over the draw of landing-1v1-1 and the
+fifteen seeds it finds 176 distinct windows. Two windows with one centre
+square count once, so this is a lower bound, and the rest of the die, 84
+windows or fewer, had the bend rules alone.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 454 to 558 s       (each of seeds 1 to 15)
+   drc_windows: 176 distinct windows in 16 runs
+
 Not checked
 -----------
 
@@ -270,7 +292,6 @@ Not checked
   that rebuild; their bytes equal those that those runs signed off.
 - The layouts of 1.2 to 1.5 keep the 272 markers (``signoff/pending``);
   they are frozen releases and are not changed.
-- Outside the windows that the sign-off command drew, only the deck's bend
-  rules of M4 to M7 ran over the whole die; the deck's other rules were not
-  run there.
+- In the windows that no draw read (84 of 260 or fewer), only the deck's
+  bend rules of M4 to M7 ran; the deck's other rules were not run there.
 

@@ -49,22 +49,22 @@ the V6 pad (0.054 x 0.500 um) cross, and the kit's rule M6.AUX.3 (M6 may
 not bend) marks the four inner corners. The sign-off command's deck reads
 52 of the die's 260 windows, and none of its runs drew one of these stacks.
 `make bends` runs the deck's bend rules of M4 to M7 over the whole final
-GDS, and finds the 272 markers in the layout of 1.2 rebuilt with its
-recorded digest (`signoff/pending`). The grid script is frozen with 1.2, so
+GDS, and finds the 272 markers in each layout of 1.2 to 1.5 rebuilt with
+its recorded digest (`signoff/pending`). The grid script is frozen with 1.2, so
 the fix is a script on the final database of 1.5 (`landing/1_landings.tcl`,
 `landing/landing.mk`), with its own configuration,
 `signoff/peel_cfo_landing.toml`, which freezes every layer but M6 and the
-netlist, placement, pins, outline and clock tree against 1.5 and allows no
-cell or net change. On the grid database of 1.2 the script added 68
-rectangles of 0.054 x 0.522 um, all on M6, and the bend check then passed
-(`runs/landing_1.rst`). Make rebuilt 1.2 to 1.5 from an empty build folder,
-each with its recorded digest, and built 1.6 on 1.5: 68 landings added, and
-no bend marker on M4 to M7 over the whole die. Sign-off runs landing-1v1-1
+netlist, placement, pins, outline and clock tree against 1.5, allows no
+cell change, and allows the two supply nets alone to be rerouted. Make
+rebuilt 1.2 to 1.5 from an empty build folder, each with its recorded
+digest, and built 1.6 on 1.5: 68 rectangles of 0.054 x 0.522 um added on
+M6, and no bend marker on M4 to M7 over the whole die. Sign-off runs landing-1v1-1
 and landing-1v0-1 passed with 29 checks each, the frozen table and goals
 included (no cell added, removed, moved or resized; two nets rerouted, VDD
 and VSS), and their 16 recorded figures equal 1.5's at each grade; the
 release runs passed with 30 checks and nothing open, every project
-check of the layout passes, and its views are 1.5's but for the GDS
+check of the layout passes, and its views equal 1.5's but for the GDS,
+a comment line of each Liberty view and the SPEF's date line
 (`runs/landing_1.rst`). Its flow is commit
 190d74d, and its records are in the commits up to the one that last
 changed this paragraph. No whole `make signoff` from a clean checkout has
@@ -408,8 +408,13 @@ Open:
   from an empty build folder with their recorded digests, whose own
   sign-off runs did not run again (`runs/landing_1.rst`).
 - The DRC deck of the sign-off command examines 52 of the die's 260
-  windows. Over the whole die only the deck's bend rules of M4 to M7 run
-  (`make bends`); the other rules were not checked outside the windows.
+  windows in a run. On the layout of 1.6, the draw of landing-1v1-1 and
+  fifteen more draws (`--only drc --seed 1` to `15`) passed, with 0
+  violations, and read at least 176 distinct windows
+  (`landing/drc_windows.py`, `runs/landing_1.rst`). In the other windows,
+  84 or fewer, only the deck's bend rules of M4 to M7 ran (`make bends`,
+  over the whole die). The layouts of 1.2 to 1.5 had the one draw of each
+  sign-off run.
 - Releases 1.4 and 1.5 have had no whole `make signoff` from a clean
   checkout. Make rebuilt the layouts of 1.2, 1.3 and 1.4 from an empty build
   folder in 3 h 18 min, each with its recorded digest, and built 1.5 on
@@ -585,7 +590,7 @@ its outline, pins and supply pins are the same. The known limits of release
 | `eco/` | release 1.3: patches of the RTL, bench, cases and model, the ECO's edit and hold scripts, its make rules and checks, the path report and the marked picture |
 | `spare/` | release 1.4: the spare edit and hold scripts, make rules, the recorded digests of 1.2 and 1.3, the selection and metal-edit scripts of a later fix, the trial's fix, the count of rerouted nets and the picture |
 | `fix/` | release 1.5: patches of the RTL, bench and cases, its design files, the edit and hold scripts on 1.4's layout, the recorded digests of 1.2 to 1.4, its make rules and checks |
-| `landing/` | release 1.6: the M6 landing script on 1.5's layout, its make rules, the recorded digests of 1.2 to 1.5 and the picture script of one stack |
+| `landing/` | release 1.6: the M6 landing script on 1.5's layout, its make rules, the recorded digests of 1.2 to 1.5, the picture script of one stack and the count of DRC windows read |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configurations of release 1.2 (`peel_cfo.toml`), of the ECO of 1.3 (`peel_cfo_eco.toml`) of the spares of 1.4 (`peel_cfo_spares.toml`) of the fix of 1.5 (`peel_cfo_fix.toml`, with the design part in `fix_design.toml`) and of the landings of 1.6 (`peel_cfo_landing.toml`), each with one variant per grade, of the metal-only trial on 1.4 (`peel_cfo_spares_trial.toml`), locked limits and open items |
 | `runs/` | run table, run records, layout picture and report excerpts |
@@ -611,6 +616,7 @@ SIGNOFF PASS means signed off.
 | `make test` | the test command of CI: sign-off checks `lock,design,bench` of both grades of releases 1.2, 1.3 and 1.5, mutants and coverage of 1.5, the model checks of 1.2, 1.3 and 1.5, the four-state, latency, clock-gate and reset-edge benches, the clamp check and the command check on the RTL of 1.5, the flow through placement, `signoff run --early` of both grades on the placed database, the floorplan and scan check, and the bend check's self-test |
 | `make bends`, `eco_bends`, `spare_bends`, `fix_bends`, `landing_bends` | the kit's bend rules of M4 to M7 (M6.AUX.3 and its kin) over the whole final GDS of 1.2, 1.3, 1.4, 1.5 or 1.6 |
 | `make landing_layout`, `make landing_signoff`, `make landing_views`, `make landing_picture` | release 1.6: the M6 landings on the final database of 1.5 into `build/landing/flow/`, its sign-off and layout checks, its views in `build/views/landing_GRADE/`, and `runs/landing.png` |
+| `make -j3 landing_drc_seeds GRADE=1v1` | release 1.6, after `make landing_signoff`: fifteen more draws of the sign-off command's drc check (`--seed 1` to `15`) and the count of distinct windows read |
 | `make model` | the model's check against the committed cases |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make route` | clock tree (with the scan chains stitched again) and routing after placement |
