@@ -14,21 +14,18 @@ import sys
 
 import klayout.db as kdb
 
+from layouts import fail as stop, read_layout
+
 WINDOW = 10.0   # um, the deck's window
 SMALL = 20.0    # um, layers wider or taller than this are straps and rails
 
 
 def fail(message):
-    sys.exit(f"drc_windows: {message}")
+    stop("drc_windows", message)
 
 
 def window_of(path):
-    layout = kdb.Layout()
-    try:
-        layout.read(path)
-    except RuntimeError as error:
-        fail(f"cannot read {path}: {error}")
-    top = layout.top_cell()
+    layout, top = read_layout("drc_windows", path)
     extent = None
     for index in layout.layer_indexes():
         region = kdb.Region(top.begin_shapes_rec(index))

@@ -11,6 +11,8 @@ import sys
 import klayout.db as kdb
 import klayout.lay as klay
 
+from layouts import fail as stop, read_layout
+
 HALF = 0.32         # um, half the side of each cut
 GAP = 0.08          # um between the two cuts
 IMAGE_WIDTH = 1200
@@ -27,16 +29,11 @@ LABEL_LAYER = 1000
 
 
 def fail(message):
-    sys.exit(f"picture: {message}")
+    stop("picture", message)
 
 
 def cut(path, box, target, offset):
-    source = kdb.Layout()
-    try:
-        source.read(path)
-    except RuntimeError as error:
-        fail(f"cannot read {path}: {error}")
-    top = source.top_cell()
+    source, top = read_layout("picture", path)
     if abs(source.dbu - target.layout().dbu) > 1e-12:
         fail(f"{path} has a database unit of {source.dbu} um, not {target.layout().dbu}")
     region_box = box.to_itype(source.dbu)
