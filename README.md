@@ -385,7 +385,9 @@ CI (`.ci/run` on a clean clone) passed 22 of 22 steps, the bend check's
 self-test among them, at commit d09f475 in 51 minutes (3,032 s) and at
 commit add14b2, which reads the design part of 1.5's configuration from its
 own file, in 51 minutes (3,051 s), each beside a layout build at the lowest
-priority.
+priority. It passed 22 of 22 at commit 9803fe0, with the records of release
+1.6, in 53 minutes (3,161 s), at the lowest priority and beside a drc run of
+the sign-off command for its first 12 minutes.
 CI (`.ci/run` on a clean clone) passed 21 of 21 steps at commit 98fcfdb in
 54 minutes beside the rebuild, at the lowest priority, and at commit
 10694cc in 48 minutes with no other heavy job on the machine.
@@ -430,8 +432,8 @@ Open:
   the shared leaves on that figure was not measured apart.
 - CI runs the bench, mutants and coverage of 1.5's RTL and the lock,
   design and bench checks of 1.3's, but no layout of 1.3, 1.4, 1.5 or 1.6.
-  It took 48 minutes at 10694cc and 51 at add14b2 (beside a layout build),
-  over its 20-minute aim, most of it in the Verilator builds of the
+  It took 48 minutes at 10694cc, 51 at add14b2 (beside a layout build) and
+  53 at 9803fe0, over its 20-minute aim, most of it in the Verilator builds of the
   benches, each compiled on its own.
 - The picture at the top shows the placement of 1.4 with the spares
   highlighted and without the wires. The routed picture of 1.5 around its
